@@ -1,0 +1,342 @@
+Interface
+=========
+
+The lookahead engine has three functional clock domains (``clk``, ``reg_clk`` and ``tck``) and one reset for each.
+Every port listed here is a scalar or a packed vector at the top module ``lookahead``.
+Data ports are sampled and driven on the rising edge of their clock.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     -
+     - west
+     - main clock, 943 ps (2.5 ns in shift)
+   * - ``rst_n``
+     - in
+     - async
+     - west
+     - reset of the ``clk`` domain, active low
+   * - ``cur_tdata[127:0]``
+     - in
+     - clk
+     - west
+     - current frame pixels, 16 a beat, pixel *k* in bits 8k+7:8k
+   * - ``cur_tvalid``, ``cur_tready``
+     - in, out
+     - clk
+     - west
+     - AXI4-Stream handshake of the current frame stream
+   * - ``cur_tuser``
+     - in
+     - clk
+     - west
+     - first beat of a frame
+   * - ``cur_tlast``
+     - in
+     - clk
+     - west
+     - last beat of a row
+   * - ``ref_tdata[127:0]``, ``ref_tvalid``, ``ref_tready``, ``ref_tuser``, ``ref_tlast``
+     - in, in, out, in, in
+     - clk
+     - west
+     - previous frame stream, same format
+   * - ``out_tdata[31:0]``
+     - out
+     - clk
+     - east
+     - one QP offset a beat
+   * - ``out_tvalid``, ``out_tready``
+     - out, in
+     - clk
+     - east
+     - AXI4-Stream handshake of the output stream
+   * - ``out_tlast``
+     - out
+     - clk
+     - east
+     - last block of a frame
+   * - ``reg_clk``
+     - in
+     -
+     - south
+     - register port clock, 5.0 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - async
+     - south
+     - reset of the register port, active low
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - reg_clk
+     - south
+     - request and acknowledge
+   * - ``reg_write``
+     - in
+     - reg_clk
+     - south
+     - 1 for a write, 0 for a read
+   * - ``reg_addr[7:0]``
+     - in
+     - reg_clk
+     - south
+     - byte address of a 32-bit register
+   * - ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - in, out
+     - reg_clk
+     - south
+     - write and read data
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - tck
+     - south
+     - IEEE 1149.1 test access port, 20 ns
+   * - ``test_mode``
+     - in
+     - static
+     - south
+     - 1 in capture and shift
+   * - ``scan_en``
+     - in
+     - clk
+     - south
+     - 1 in shift
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - clk
+     - south
+     - scan chain inputs and outputs, chain *c* in bit *c*
+
+The RTL declares the scan ports and ties ``scan_out`` low.
+The chains are stitched after placement (see the group and chain map of each build).
+
+Frame format
+------------
+
+A frame is a quarter-resolution luma picture of width *W* and height *H* pixels (8 to 480 by 8 to 272) that are taken from the FRAME_SIZE register.
+Each row is sent as ceil(*W*/16) beats, and pixel column 16 *b* + *k* of a row is byte *k* of beat *b*.
+Bytes at columns *W* and beyond in the last beat of a row are ignored.
+The current frame stream carries frame *n* and the previous frame stream carries frame *n* - 1, with the same size, row for row.
+``tuser`` is 1 on the first beat of a frame and ``tlast`` is 1 on the last beat of every row.
+The block grid is *WB* = ceil(*W*/8) by *HB* = ceil(*H*/8) blocks, at most 60 by 34 (2,040 blocks).
+
+The engine takes in the frame by counting beats against the frame size.
+A beat whose ``tuser`` or ``tlast`` disagrees with that count sets the sticky format error in STATUS and is otherwise taken as counted.
+Beats that arrive while the intake waits for the first beat of a frame and carry ``tuser`` = 0 are accepted and dropped, and they also set the format error.
+
+Flow control on the two input streams is independent.
+``cur_tready`` and ``ref_tready`` are 0 while the ``clk`` domain is in reset, while memory BIST runs, and whenever the row that the next beat belongs to has no free place in the engine's memories.
+Rows of the current frame are taken one block row at a time (eight rows, 8 x ceil(*W*/16) beats) while the last block of the block row before is searched.
+Rows of the previous frame are taken up to 32 rows ahead of the block row being searched.
+The previous frame's rows of frame *n* + 1 are taken only once the search of frame *n* has read its last reference row.
+
+Output stream
+-------------
+
+The output stream carries one beat for every block of a frame, in raster order, and ``out_tlast`` is 1 on the beat of the last block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - QP offset, two's complement, in units of 1/256 QP
+   * - 26:16
+     - block index, *by* x *WB* + *bx*
+   * - 31:27
+     - 0
+
+``out_tvalid`` is 0 while the ``clk`` domain is in reset.
+Once ``out_tvalid`` is 1, the beat stays unchanged until it is taken.
+A frame is streamed only when three later frames have been searched, or when an end-of-sequence request drains the window.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk``.
+The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack``.
+``reg_ack`` is 1 for exactly one ``reg_clk`` cycle, and a transfer completes in that cycle.
+For a read, ``reg_rdata`` is valid in that cycle and 0 otherwise.
+The host may start the next transfer in the cycle after ``reg_ack`` by keeping ``reg_req`` at 1.
+``reg_ack`` stays 0 while ``reg_rst_n`` is asserted or the port is leaving reset.
+
+Writes to FRAME_SIZE, REFRESH and STRENGTH are acknowledged within three ``reg_clk`` cycles, unless a configuration snapshot is in progress, in which case the write waits for the end of the snapshot.
+A write to CONTROL and a read of STATUS, PERF_BLOCK or PERF_PROPAGATE cross into the ``clk`` domain and are acknowledged only once the ``clk`` domain has taken them.
+They wait while the ``clk`` domain is in reset.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are byte addresses. A read of an address that is not listed returns 0, and a write to it is acknowledged and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CAPABILITY
+     - RO
+     - 0x0000_01LL
+     - [3:0] number of cost lanes *L*; [15:8] version, 1
+   * - 0x04
+     - FRAME_SIZE
+     - RW
+     - 0x010E_01E0
+     - [8:0] width *W* in pixels; [24:16] height *H* in pixels
+   * - 0x08
+     - REFRESH
+     - RW
+     - 0x0000_0000
+     - [5:0] refresh column *P*; [8] sweep enable
+   * - 0x0C
+     - STRENGTH
+     - RW
+     - 0x0000_0020
+     - [7:0] strength, unsigned with four fraction bits (2.0)
+   * - 0x10
+     - CONTROL
+     - WO
+     -
+     - [0] end of sequence; [1] clear the format error and both performance figures
+   * - 0x14
+     - STATUS
+     - RO
+     -
+     - [2:0] frames in the window; [3] drain in progress; [4] search busy; [5] size change pending; [6] BIST running; [8] format error
+   * - 0x18
+     - PERF_BLOCK
+     - RO
+     - 0
+     - [15:0] largest number of ``clk`` cycles between the search starts of two consecutive blocks of one block row
+   * - 0x1C
+     - PERF_PROPAGATE
+     - RO
+     - 0
+     - [15:0] largest number of ``clk`` cycles between two consecutive blocks of one propagation pass
+
+Read-only fields ignore writes, and unused bits read 0.
+A width outside 8 to 480 or a height outside 8 to 272 is taken as the nearest bound when a frame starts.
+CONTROL bits are one-shot requests and read 0.
+A write with both CONTROL bits clear is acknowledged without crossing.
+
+Configuration snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+When the first beat of a frame reaches the intake, the ``clk`` domain takes a snapshot of FRAME_SIZE, REFRESH and STRENGTH before the beat is accepted, and keeps it as that frame's record.
+The frame's refresh column is *P* and its sweep enable is REFRESH[8] at the snapshot.
+After each snapshot *P* advances by one, and wraps to 0 when it reaches ceil(*W*/8) of the FRAME_SIZE register.
+A register write and a snapshot that meet are ordered: a write acknowledged before the snapshot starts is in the snapshot, and a write that waits for it applies to the next frame.
+
+FRAME_SIZE is taken into a frame's record only when the window is empty.
+A frame that starts while the window holds frames keeps the size of the window, and STATUS[5] is then set while the size at that frame's snapshot differed from the window's.
+A new size therefore applies to the first frame after an end-of-sequence request has drained the window, or after a reset of ``clk``.
+
+End of sequence
+~~~~~~~~~~~~~~~
+
+Writing CONTROL[0] asks the engine to finish the sequence.
+It applies to every frame whose first beat was accepted before the ``clk`` domain took the request.
+Once those frames are searched, the window is drained: the remaining frames are streamed oldest first, with two, one and then no propagation passes for a full window.
+The intake accepts no first beat of a new frame from the time the request is taken until the window is empty.
+A request with an empty window and no frame in progress completes at once.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001.
+``trst_n`` resets it asynchronously to Test-Logic-Reset, with ``tck`` running or stopped.
+There is no boundary scan register and no IDCODE, so BYPASS is selected after reset.
+Data registers shift least significant bit first, from ``tdi`` toward ``tdo``, and ``tdo`` changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - BIST_CONTROL
+     - 0b0010
+     - 1 bit, start. Update-DR writes it, Capture-DR reads it back.
+   * - BIST_STATUS
+     - 0b0011
+     - 145 bits, read only, captured in Capture-DR
+   * - BYPASS
+     - 0b1111 and every other code
+     - 1 bit, captures 0
+
+BIST_STATUS holds, from bit 0: done; then one fail bit for each memory; then the first failing address of each memory, 11 bits each, in the same order.
+The memory order is frame store 0 to 3, accumulator 0 to 3, band 0 to 2 and the current row memory.
+An address of a 256-word memory is zero-extended.
+Until BIST has finished, the fail bits and addresses read 0 and done reads 0.
+
+Memory BIST
+~~~~~~~~~~~
+
+A rising start bit (0 to 1 on Update-DR of BIST_CONTROL) starts March C- on all twelve memories in parallel, while ``test_mode`` is 0.
+The start is seen in the ``clk`` domain after a two-flop synchronizer.
+After a reset of ``clk`` a start is accepted only once the synchronized start has been seen at 0, so a start bit left at 1 from an earlier run does not start BIST again.
+The run takes about 20,500 ``clk`` cycles: March C- (up or down w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up or down r0) with solid all-0 and all-1 data, on 2,048 words for the frame stores and 256 for the others, each memory stopping at its own size.
+While it runs, the functional units do not use the memories, and both input streams are stalled.
+The results stay until the next start or a reset of ``clk``.
+BIST overwrites the memories, so the host runs it only with the window empty, and ends the sequence before it.
+
+Ordering rules
+--------------
+
+Where two requests can meet on one address or resource, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Intake write and search read on one band bank
+     - The search read goes first. The write waits for a cycle in which its bank is not read, so results never depend on the stream timing.
+   * - Register write and frame-start snapshot
+     - A write acknowledged before the snapshot starts is in it. A write that arrives during it waits, and applies to the next frame.
+   * - ``out_tready`` low and the next frame's search
+     - The search writes block *b* of the new frame into the oldest slot only after the output has read every block of the accumulator word of *b* (blocks 8 floor(*b*/8) to 8 floor(*b*/8) + 7), so a stall delays the search and never changes a result.
+   * - End-of-sequence request and a frame start
+     - A frame whose first beat was accepted before the request was taken belongs to the ending sequence. The intake takes no first beat from then until the window is empty.
+   * - Strength or refresh written during a frame
+     - The frame keeps the values of its own snapshot in every pass and in its output.
+   * - BIST start and functional traffic
+     - BIST takes every memory. A start is acted on only while ``test_mode`` is 0, and never by a reset of ``clk`` alone.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Empties the window, drops a frame in progress and every pass, clears the format error, the performance figures and the BIST results. ``cur_tready``, ``ref_tready`` and ``out_tvalid`` are 0 from the assertion until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - Returns every register to its reset value and abandons a transfer in progress without an acknowledge. A snapshot that the ``clk`` domain has started completes with the reset values. Frames already started keep their records.
+   * - ``trst_n``
+     - 10 ns, ``tck`` may be stopped
+     - Puts the TAP into Test-Logic-Reset and clears the start bit. A BIST run already started finishes, and its results stay readable.
+
+An access in the first cycle after a reset ends is served: the first clock edge at which the synchronized reset is inactive may carry a stream beat or a register request.

@@ -1,0 +1,333 @@
+Specification
+=============
+
+The lookahead engine estimates, for every 8x8 block of a quarter-resolution frame, a motion vector, an inter cost and an intra cost, and turns them into a QP offset through a macroblock-tree propagation over a window of four frames.
+A 1080p frame is 480 x 270 pixels at quarter resolution, or 60 x 34 blocks (2,040).
+The chip has two engines, one for each encoder core.
+The block is flat, written in SystemVerilog and implemented in ASAP7 at 1.06 GHz (943 ps).
+The top module and the sign-off level are both named ``lookahead``.
+Ports, stream formats, registers and the TAP are given in the interface document, and this document refers to its register and field names.
+
+Data flows from west to east.
+The intake writes the previous frame into the reference band and the current frame into the current row memory.
+The search runs one block at a time, in raster order, and writes each block's vector and costs into the newest window frame.
+When a frame is searched and the window is full, propagation runs over the window from the newest frame to the oldest, and the output unit streams the oldest frame's QP offsets.
+
+Notation
+--------
+
+*cur* (*x*, *y*) is pixel column *x* of row *y* of the current frame and *ref* (*x*, *y*) that of the previous frame, both after padding.
+A block (*bx*, *by*) covers columns 8 *bx* to 8 *bx* + 7 and rows 8 *by* to 8 *by* + 7, and its index is *b* = *by* x *WB* + *bx*.
+Division is integer division rounded toward minus infinity, ``>>`` is an arithmetic shift, and every quantity is an unsigned integer unless it is called signed.
+
+Padding
+-------
+
+Both streams are padded to *Wp* = 8 *WB* columns and *Hp* = 8 *HB* rows.
+Columns *W* to *Wp* - 1 of a row repeat column *W* - 1 of that row, and rows *H* to *Hp* - 1 repeat row *H* - 1, already padded.
+The intake pads as it writes, so the search and the intra predictors see only padded data.
+A 1080p frame (270 rows) gets rows 270 and 271 as copies of row 269.
+
+Search
+------
+
+Candidates
+~~~~~~~~~~
+
+Each block is searched exhaustively over the vectors (*dx*, *dy*) with -32 <= *dx* <= 32 and -16 <= *dy* <= 16, 2,145 candidates.
+A candidate is valid when its reference block lies inside the padded frame:
+
+* 0 <= 8 *bx* + *dx* and 8 *bx* + *dx* + 7 <= *Wp* - 1
+* 0 <= 8 *by* + *dy* and 8 *by* + *dy* + 7 <= *Hp* - 1
+
+and, when the refresh clamp applies to the block, 8 *bx* + *dx* + 7 <= 8 (*Cp* + 1) - 1, that is *dx* <= 8 (*Cp* - *bx*).
+
+The refresh clamp applies when the frame's sweep is enabled, *bx* is less than the frame's refresh column *C*, and the previous frame of the same sequence exists and had its sweep enabled with refresh column *Cp*.
+The previous frame of a sequence is the frame taken in just before, unless an end-of-sequence request or a reset of ``clk`` came between them.
+
+The cost of a candidate is the sum of absolute differences
+
+    SAD(*dx*, *dy*) = sum over 0 <= *i*, *j* <= 7 of \| *cur* (8 *bx* + *i*, 8 *by* + *j*) - *ref* (8 *bx* + *dx* + *i*, 8 *by* + *dy* + *j*) \|
+
+which fits in 14 bits.
+The best candidate is the valid one with the least SAD.
+Among equal SADs the first in raster order wins: the least *dy*, then the least *dx*.
+The inter cost is the best SAD shifted right by one (13 bits), and the vector is the best candidate.
+A block with no valid candidate gets the vector (0, 0) and the inter cost 8,191.
+
+Intra cost
+~~~~~~~~~~
+
+The top line *T* (*i*) = *cur* (8 *bx* + *i*, 8 *by* - 1) exists when *by* > 0, and the left column *L* (*j*) = *cur* (8 *bx* - 1, 8 *by* + *j*) when *bx* > 0, for *i*, *j* from 0 to 7.
+The DC value is
+
+* (sum *T* + sum *L* + 8) >> 4 with both,
+* (sum *T* + 4) >> 3 or (sum *L* + 4) >> 3 with one,
+* 128 with neither.
+
+SAD_DC compares the block with the DC value, SAD_V with *T* (*i*) in every row (only when *T* exists), and SAD_H with *L* (*j*) in every column (only when *L* exists).
+The intra cost is the least of the available SADs shifted right by one, and at least 1, because it divides in propagation and output.
+
+Frame store word
+~~~~~~~~~~~~~~~~
+
+The search writes one 39-bit word a block into the frame's frame store, at address *b*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 38:32
+     - *vx*, signed
+   * - 31:26
+     - *vy*, signed
+   * - 25:13
+     - intra cost *I*
+   * - 12:0
+     - inter cost *E*
+
+Schedule
+~~~~~~~~
+
+The window register holds 8 rows of 2 *L* + 7 reference bytes, where *L* is the number of cost lanes.
+Lane *k* evaluates candidate (*dx0* + *k*, *dy*) on window columns *k* to *k* + 7, where *dx0* is the first column of the current strip.
+The candidates are visited in 17 vertical strips of *L* columns (for *L* = 4), down the first strip and up the next.
+Each step loads one new reference row through a bank select and a byte rotate, at the bottom going down and at the top going up, in the cycle of the band read.
+At a turn the window shifts left by *L* bytes without a read, because each row read carried the next strip's *L* columns as well.
+A block takes 8 fill reads, 17 x 33 = 561 evaluation steps (16 of them turns without a read) and the lane pipeline, about 580 cycles at *L* = 4, against the limit of 2,400 lane-cycles a block (600 cycles at *L* = 4).
+Columns of the last strip beyond *dx* = 32 are masked.
+Because every block visits every position, every block takes the same time.
+
+The schedule does not change the result: the best candidate is defined by cost and raster order, not by the order of evaluation.
+
+Reference band
+~~~~~~~~~~~~~~
+
+The band holds 48 rows of the previous frame in three 256 x 256-bit memories.
+Row *r* is 15 words of 32 bytes, and word *w* (columns 32 *w* to 32 *w* + 31) is in bank *w* mod 3 at address (*r* mod 48) x 5 + floor(*w* / 3), so 240 words of each bank are used.
+A window row read takes words *w* and *w* + 1 from two different banks, which leaves the third bank free for an intake write in that cycle.
+Addresses 240 to 254 of each bank hold the current frame's top line for the intra predictors in three buffers: buffer *t* word *w* is in bank *w* mod 3 at address 240 + 5 *t* + floor(*w* / 3).
+Buffer (*by* mod 3) holds row 8 *by* - 1 of the current frame for block row *by*.
+Three buffers are needed because, during the last block of a block row, that row's top line, the next row's and the one after it can all be live.
+
+While block row *by* is searched it reads rows 8 *by* - 16 to 8 *by* + 23, and the intake may fill rows up to 8 *by* + 31.
+Before the first block row of a frame, rows 0 to 31 may be filled.
+A block row starts once rows up to min(8 *by* + 23, *Hp* - 1) of the previous frame and all 8 rows of the block row of the current frame are in place.
+
+Current row memory
+~~~~~~~~~~~~~~~~~~
+
+The current row memory holds the 8 rows of one block row, 30 words of 16 pixels a row, at address (row mod 8) x 30 + word.
+The rows of block row *by* + 1 are written while the last block of block row *by* is searched, after that block has loaded its pixels and top line into registers.
+The rows of the next frame's block row 0 are written in the same way during the last block of a frame.
+
+Propagation
+-----------
+
+Window and passes
+~~~~~~~~~~~~~~~~~
+
+The window holds up to four frames, each in a slot with one 2048 x 39 frame store and one 256 x 128 accumulator memory.
+An accumulator word holds the propagate values of blocks 8 *a* to 8 *a* + 7 at address *a*, block 8 *a* + *k* in bits 16 *k* + 15 to 16 *k*, each a 16-bit saturating count.
+
+When the search of a frame ends and the window then holds four frames, a chain of three passes runs: newest into the one before it, down to the oldest.
+A pass from source frame *s* into reference frame *r* (the frame searched just before *s*) handles the blocks of *s* in raster order, one every 8 cycles:
+
+1. *P* is the propagate value of block *b* of *s*, which the pass reads and clears to 0.
+2. *I*, *E*, *vx*, *vy* come from the frame store word of block *b*.
+3. The amount is 0 if *s* has its sweep enabled and *bx* equals its refresh column, 0 if *E* >= *I*, and otherwise (*I* + *P*) x (*I* - *E*) / *I*, which needs 17 bits.
+4. With *x* = 8 *bx* + *vx* and *y* = 8 *by* + *vy* (signed), the target blocks are (*x* >> 3 + *i*, *y* >> 3 + *j*) for *i*, *j* in 0 and 1, with *fx* = *x* & 7 and *fy* = *y* & 7 and the weights (8 - *fx*)(8 - *fy*), *fx* (8 - *fy*), (8 - *fx*) *fy* and *fx* *fy*, which add up to 64.
+5. Each target inside the block grid gets (amount x weight) >> 6 added to its propagate value in *r*, saturating at 65,535. Targets outside the grid and zero parts are skipped.
+
+The saturating sum of non-negative parts does not depend on their order.
+Because every frame's accumulator is cleared while its frame is searched, and every source is cleared as it is read, each chain starts from zero.
+
+Output
+~~~~~~
+
+After the chain, the output unit streams the oldest frame, one block a cycle while ``out_tready`` is 1.
+With *I* the intra cost and *P* the propagate value of the block,
+
+    *d* = Lg(*I* + *P*) - Lg(*I*)
+
+    offset = - ((*S* x *d*) >> 4), saturated at -32,768
+
+where *S* is the frame's strength (STRENGTH[7:0]) and Lg is a fixed-point base-2 logarithm with 8 fraction bits.
+For *v* >= 1, with *e* = floor(log2 *v*), *f* = ((*v* << 16) >> *e*) & 0xFFFF, *k* = *f* >> 12 and *u* = (*f* >> 4) & 0xFF,
+
+    Lg(*v*) = 256 *e* + *Tb* [*k*] + (((*Tb* [*k* + 1] - *Tb* [*k*]) x *u*) >> 8)
+
+with *Tb* = 0, 22, 44, 63, 82, 100, 118, 134, 150, 165, 179, 193, 207, 220, 232, 244, 256 (*Tb* [*k*] = round(256 log2(1 + *k* / 16))).
+
+A frame is streamed with the strength, size and refresh column of its own record, never the current registers.
+
+Sequencing
+~~~~~~~~~~
+
+The search of a frame starts once its first block row is in place, no chain is running, and its slot is free or is the oldest frame's slot being streamed.
+In the second case it writes block *b* only after the output has read every block of the accumulator word of *b*, and it clears that word with the first block of the word, so a stalled ``out_tready`` delays the search and never changes a result.
+The accumulator word of *b* is cleared when block 8 floor(*b* / 8) is written, so every word of a frame of any size is cleared during its search.
+A frame's record (size, refresh column, sweep enable and strength) is taken at its first beat and held apart from the slot records until the frame's search starts, because the slot still belongs to the frame being streamed.
+
+While fewer than four frames have been searched, no chain runs and nothing is streamed.
+An end-of-sequence request, once every started frame is searched, drains the window: for a window of *n* frames, a chain of *n* - 1 passes runs and the oldest frame is streamed, until the window is empty.
+A reset of ``clk`` empties the window.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - intake
+     - ``intake``
+     - two stream inputs, padding, frame records and the refresh sweep, band and current row writes, top line writes
+   * - search window
+     - ``search_window``
+     - band reads and bank arbitration, bank select and byte rotate, the 8 x (2 *L* + 7) byte window register
+   * - current block
+     - ``current_block``
+     - current row memory, 8 x 8 current block registers, left neighbor column, top line
+   * - intra cost
+     - ``intra_cost``
+     - DC, horizontal and vertical predictor SADs
+   * - cost lanes
+     - ``cost_lane`` x *L*
+     - 8x8 SAD of one candidate a cycle, pipelined adder tree
+   * - search control
+     - ``search_control``
+     - strip and row sequence, masking, best candidate, frame store writes
+   * - propagation
+     - ``propagate``
+     - window slots and records, chains, divider, bilinear split, accumulator read-modify-write with forwarding
+   * - output
+     - ``qp_output``
+     - logarithm, strength scaling, output stream
+   * - register port
+     - ``register_port``
+     - request/acknowledge port, registers, snapshot and status crossings
+   * - memory BIST
+     - ``memory_bist``
+     - March C- on all 12 memories, failing address capture
+   * - test access port
+     - ``tap_controller``
+     - IEEE 1149.1 TAP, BIST control and status registers
+   * - clocks and resets
+     - ``clock_control``
+     - stagger gates, test clock multiplexer, reset synchronizers
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Wrapper
+     - Use
+   * - ``u_frame_store_0`` to ``_3``
+     - fakeram7_2048x39
+     - ``sram_2048x39``
+     - vectors and costs, one per window slot
+   * - ``u_accumulator_0`` to ``_3``
+     - fakeram_256x128
+     - ``sram_256x128``
+     - propagate values, one per window slot
+   * - ``u_band_0`` to ``_2``
+     - fakeram7_256x256
+     - ``sram_256x256``
+     - reference band and top line buffers
+   * - ``u_current_row``
+     - fakeram_256x128
+     - ``sram_256x128``
+     - current block row
+
+Every memory has one read/write port and no write mask, and gives read data in the cycle after the read.
+Each wrapper holds the BIST multiplexer and forces the chip enable low when ``test_mode`` is 1, so scan leaves the memories alone.
+The Liberty views are typical only, so every memory arc is derated by 10%.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port ``clk``
+     - 943 ps (2.5 ns in shift)
+     - all logic except the two below
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 5.0 ns, asynchronous
+     - register port
+   * - ``tck``
+     - port ``tck``
+     - 20 ns, asynchronous
+     - TAP and its registers
+   * - ``clk_group0`` to ``clk_group3``
+     - stagger gate outputs
+     - 10 ns, shift only
+     - one scan group each
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
+Each domain's reset is asserted asynchronously and released by a two-flop synchronizer, and the logic uses the synchronized reset synchronously, because the ASAP7 scan flops have no reset pin.
+The synchronizer flops and the TAP (which IEEE 1149.1 resets asynchronously with ``trst_n``) use DFFASRHQNx1 and are not scanned.
+In capture and shift the synchronized resets are bypassed by their ports.
+
+Crossings carry a bound of one ``clk`` period (943 ps).
+The configuration crosses from ``reg_clk`` to ``clk`` as a snapshot at frame start, under a four-phase request and acknowledge that the ``clk`` domain raises.
+CONTROL writes and status reads cross under four-phase handshakes that the ``reg_clk`` domain raises.
+Four-phase handshakes recover from a reset of either side alone, so no reset needs to outlast a transfer of the other domain.
+The BIST start crosses from ``tck`` through a two-flop synchronizer that no reset clears, and BIST done crosses back the same way, with the results held stable while done is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - test_mode
+     - scan_en
+     - Notes
+   * - ``func``
+     - 943 ps
+     - 0
+     - 0
+     - normal operation
+   * - ``bist``
+     - 943 ps
+     - 0
+     - 0
+     - BIST owns every memory, started and read through the TAP
+   * - ``capture``
+     - 943 ps
+     - 1
+     - 0
+     - all four groups clocked, the ``reg_clk`` flops on their group clock
+   * - ``shift``
+     - 2.5 ns
+     - 1
+     - 1
+     - each group clocked on every fourth ``clk`` edge
+
+The clock root on the west edge drives four stagger clock gates (``u_clock_control.u_stagger_0`` to ``_3``) placed near the root.
+Gate *g* is enabled by ~``scan_en`` | *phase* [*g*], where *phase* is a one-hot ring on the ungated clock that is not scanned and loads group 0 whenever ``scan_en`` is 0, so every shift burst starts in a known phase.
+Below the stagger gates there is exactly one level of functional clock gates, inferred by synthesis from register enables, with the test enable on ``scan_en``.
+In test mode the ``reg_clk`` flops take their group's clock through a clock multiplexer.
+
+Test
+----
+
+Every flop except the TAP, the reset synchronizers and the stagger phase ring is a scan flop (SDFHx1, which has only QN, so chains invert).
+After global placement the flops are split into four groups interleaved by location and balanced in count, functional clock gates are cloned per group where their flops fall in several, and each group is stitched by location into four chains.
+The 16 chains, four per group and none crossing a group, are within 5% of each other in length.
+The chain check is the shift test of the scan design lecture notes (section "Scan Design, Design & test Procedure"), run on the final netlist through the stagger.
+Memory BIST (interface document, section "Memory BIST") is simulated on the final netlist.
