@@ -239,7 +239,7 @@ Configuration snapshot
 
 When the first beat of a frame reaches the intake, the ``clk`` domain takes a snapshot of FRAME_SIZE, REFRESH and STRENGTH before the beat is accepted, and keeps it as that frame's record.
 The frame's refresh column is *P* and its sweep enable is REFRESH[8] at the snapshot.
-After each snapshot *P* becomes *P* + 1 modulo 64, or 0 where *P* + 1 equals ceil(*W*/8), with *W* the FRAME_SIZE width clamped to 8 to 480.
+After each snapshot *P* becomes *P* + 1, or 0 where *P* + 1 is ceil(*W*/8) or more, with *W* the FRAME_SIZE width clamped to 8 to 480.
 A register write and a snapshot that meet are ordered: a write acknowledged before the snapshot starts is in the snapshot, and a write that waits for it applies to the next frame.
 
 FRAME_SIZE is taken into a frame's record only when the window is empty.

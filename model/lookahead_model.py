@@ -192,8 +192,8 @@ class LookaheadModel:
 
         # advance the sweep, wrapping at the register width
         register_width = clamp_size(self.frame_size & 0x1FF, WIDTH_MIN, WIDTH_MAX)
-        column = (column + 1) & 0x3F
-        if column == blocks(register_width):
+        column = column + 1
+        if column >= blocks(register_width):
             column = 0
         return record, (self.refresh & 0x100) | column
 
