@@ -146,7 +146,7 @@ Because every frame's accumulator is cleared while its frame is searched, and ev
 Output
 ~~~~~~
 
-After the chain, the output unit streams the oldest frame, one block a cycle while ``out_tready`` is 1.
+After the chain, the output unit streams the oldest frame, up to one block a cycle while ``out_tready`` is 1 (a frame store write of the next search takes the port for one cycle).
 With *I* the intra cost and *P* the propagate value of the block,
 
     *d* = Lg(*I* + *P*) - Lg(*I*)
