@@ -60,8 +60,9 @@ module clock_control (
   );
 
   // reset synchronizers
+  // on group 0 like the logic it resets, so that both see the same edge
   reset_sync u_rst_sync (
-    .clk         (clk),
+    .clk         (clk_group[0]),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
     .reset_out_n (rst_sync_n)
