@@ -1,0 +1,210 @@
+source flow/setup.tcl
+read_db $::env(INPUT_DB)
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set misses 0
+proc verdict {ok text} {
+    puts "[expr {$ok ? {met } : {MISS}}]  $text"
+    if {!$ok} {
+        incr ::misses
+    }
+}
+proc microns {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $::dbu}}
+}
+
+# outline and utilization
+# Utilization counts cells and taps, without fill and decap, over the core less the memories.
+set core [microns [$block getCoreArea]]
+lassign $core core_left core_bottom core_right core_top
+set aspect [expr {($core_right - $core_left) / ($core_top - $core_bottom)}]
+verdict [expr {$aspect >= 1.0 && $aspect <= 1.3}] [format "aspect %.2f within 1.0 to 1.3" $aspect]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match {*FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100 * $cell_area / (($core_right - $core_left) * ($core_top - $core_bottom) - $macro_area)}]
+verdict [expr {$utilization <= 53.0}] [format "placed utilization %.1f%% at most 53%%" $utilization]
+set plan [read [open $::env(FLOORPLAN_REPORT)]]
+regexp {utilization ([0-9.]+)%} $plan -> planned
+verdict [expr {$planned >= 50.0 && $planned <= 53.5}] [format "planned final utilization %.1f%% near 53%%" $planned]
+
+# memories
+set frame_stores [instances_of fakeram7_2048x39]
+set bands [instances_of fakeram7_256x256]
+set rows [instances_of fakeram_256x128]
+set memories [concat $frame_stores $bands $rows]
+verdict [expr {[llength $memories] == 12}] "12 memories found by master"
+foreach inst $memories {
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    verdict [expr {$x0 >= $core_left && $y0 >= $core_bottom && $x1 <= $core_right + 1e-3 && $y1 <= $core_top + 1e-3 && [$inst isFixed]}] \
+        "[$inst getName] fixed inside the core"
+    foreach other $memories {
+        lassign [microns [$other getBBox]] u0 v0 u1 v1
+        if {$other ne $inst && min($x1, $u1) - max($x0, $u0) > 1e-3 && min($y1, $v1) - max($y0, $v0) > 1e-3} {
+            verdict 0 "[$inst getName] clear of [$other getName]"
+        }
+    }
+}
+
+# orientation
+# The pins sit on the left edge, so MY turns them east. The west column faces the search logic and
+# each east pair faces its shared channel.
+set expected {}
+foreach inst $bands {
+    dict set expected $inst MY
+}
+set accumulators {}
+foreach inst $rows {
+    if {[string match *current_row* [$inst getName]]} {
+        dict set expected $inst MY
+    } else {
+        lappend accumulators $inst
+    }
+}
+foreach inst $frame_stores orientation {MY R0 MY R0} {
+    dict set expected $inst $orientation
+}
+foreach inst $accumulators orientation {MY MY R0 R0} {
+    dict set expected $inst $orientation
+}
+dict for {inst orientation} $expected {
+    verdict [expr {[$inst getOrient] eq $orientation}] "[$inst getName] turned $orientation, found [$inst getOrient]"
+}
+lassign [microns [[lindex $bands 0] getBBox]] x0 y0
+lassign [microns [[lindex $bands 1] getBBox]] u0 v0
+verdict [expr {abs($x0 - $u0) < 1e-3 && $y0 > $v0}] "band 0 stands over band 1"
+
+# keep-outs
+# No cell comes nearer a memory than its halo of 2 um across and 1.08 um along the rows.
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    foreach memory $memories {
+        lassign [microns [$memory getBBox]] u0 v0 u1 v1
+        if {$x1 > $u0 - 2.0 + 1e-3 && $x0 < $u1 + 2.0 - 1e-3 && $y1 > $v0 - 1.08 + 1e-3 && $y0 < $v1 + 1.08 - 1e-3} {
+            incr intruders
+            break
+        }
+    }
+}
+verdict [expr {$intruders == 0}] "$intruders cells inside memory halos"
+
+# pins by edge and layer
+set sides {left {clk rst_n cur_* ref_*} right {out_*} bottom {reg_* tck trst_n tms tdi tdo test_mode scan_*}}
+lassign [microns [$block getDieArea]] die_left die_bottom die_right die_top
+set wrong {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side ""
+    dict for {edge patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set side $edge
+            }
+        }
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lassign [microns $box] x0 y0 x1 y1
+            set on [dict create left [expr {$x0 <= $die_left + 1e-3}] right [expr {$x1 >= $die_right - 1e-3}] \
+                bottom [expr {$y0 <= $die_bottom + 1e-3}] top [expr {$y1 >= $die_top - 1e-3}]]
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$side eq "" || ![dict get $on $side] || $level > 7} {
+                lappend wrong [$bterm getName]
+            }
+        }
+    }
+}
+verdict [expr {[llength $wrong] == 0}] "pins on their edges on M7 or below: [llength $wrong] wrong [lrange $wrong 0 4]"
+
+# routing layers
+set tech [[ord::get_db] getTech]
+verdict [expr {[$block getMaxRoutingLayer] == [[$tech findLayer M7] getRoutingLevel]}] "signal routing up to M7"
+
+# scan
+# Every rising-edge flop but the TAP, the reset synchronizers and the stagger phase ring is a scan
+# flop with its enable on scan_en, and each inferred clock gate outside the TAP opens on scan_en,
+# through the buffers and inverter pairs that repair puts on its net.
+set scan_en [[$block findBTerm scan_en] getNet]
+proc buffered_from {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+        if {[get_property $cell is_inverter]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![get_property $cell is_buffer]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [expr {$inverted ? "NULL" : $net}]
+}
+set plain {}
+set unenabled {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match DFFHQN* $master] && ![string match u_tap_controller.* $name] \
+            && ![string match u_clock_control.phase* $name] && ![string match *rst_sync* $name]} {
+        lappend plain $name
+    }
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+        if {[buffered_from [[$inst findITerm SE] getNet]] ne $scan_en} {
+            lappend unenabled $name
+        }
+    }
+    if {[string match ICG* $master] && ![string match u_clock_control.u_stagger_* $name] \
+            && ![string match u_tap_controller.* $name] && [buffered_from [[$inst findITerm SE] getNet]] ne $scan_en} {
+        lappend unenabled $name
+    }
+}
+verdict [expr {[llength $plain] == 0}] "$scan_flops scan flops, [llength $plain] plain flops left [lrange $plain 0 4]"
+verdict [expr {[llength $unenabled] == 0}] "[llength $unenabled] scan flops or clock gates off scan_en [lrange $unenabled 0 4]"
+
+# SLVT share
+set cells 0
+set fast 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt] && ![string match TAPCELL* $master]} {
+        incr cells
+        if {$vt eq "SL"} {
+            incr fast
+        }
+    }
+}
+verdict [expr {$fast <= 0.28 * $cells}] [format "SLVT %.1f%% of %d cells, at most 28%%" [expr {100.0 * $fast / $cells}] $cells]
+
+# supplies
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr loose
+        }
+    }
+}
+verdict [expr {$loose == 0}] "$loose supply pins unconnected"
+
+puts "floorplan check: $misses misses"
+exit [expr {$misses > 0}]

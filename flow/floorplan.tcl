@@ -1,0 +1,223 @@
+source flow/setup.tcl
+read_design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# memories by master
+set frame_stores [instances_of fakeram7_2048x39]
+set bands [instances_of fakeram7_256x256]
+set accumulators {}
+foreach inst [instances_of fakeram_256x128] {
+    if {[string match *current_row* [$inst getName]]} {
+        set current_row $inst
+    } else {
+        lappend accumulators $inst
+    }
+}
+if {[llength $frame_stores] != 4 || [llength $bands] != 3 || [llength $accumulators] != 4 || ![info exists current_row]} {
+    error "floorplan: expected 4 frame stores, 3 band memories, 4 accumulators and the current row memory"
+}
+proc width_of {inst} { expr {[[$inst getMaster] getWidth] / double($::dbu)} }
+proc height_of {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
+
+# cell area by region
+set column_area 0.0
+set strip_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match DFFHQN* [$master getName]]} {
+        incr flops
+    }
+    if {[in_column [$inst getName]]} {
+        set column_area [expr {$column_area + $area}]
+    } else {
+        set strip_area [expr {$strip_area + $area}]
+    }
+}
+
+# area after layout
+# The scan flops replace the plain ones after this step. Timing-driven placement and its repair add
+# about 8%, and the clock tree, repair and taps about 15% in all by the end of routing. The outline is
+# sized for that final area at 53%, and grows where a region would otherwise be planned above 70% at
+# placement, because legalization from 65% has cost 130 ps on this kit.
+set utilization 0.53
+set placement_growth 1.08
+set growth 1.15
+set placement_limit 0.70
+set scan_cell [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set plain_cell [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+set scan_step [expr {([$scan_cell getWidth] - [$plain_cell getWidth]) * [$scan_cell getHeight] / double($dbu * $dbu)}]
+set scan_share [expr {1 + $flops * $scan_step / ($column_area + $strip_area)}]
+set placed_column [expr {$column_area * $scan_share * $placement_growth}]
+set placed_strip [expr {$strip_area * $scan_share * $placement_growth}]
+set final_area [expr {$growth * ($column_area + $strip_area) * $scan_share}]
+
+# widths across the core, west to east
+# Each pin channel is 4 um of routing between pin edges, with no rows, so pins escape there and climb
+# to M5 to M7 over the macros. Halos keep 2 um between macros and rows.
+set channel 4.0
+set halo_x 2.0
+set halo_y 1.08
+set band_width [width_of [lindex $bands 0]]
+set frame_width [width_of [lindex $frame_stores 0]]
+set accumulator_width [width_of [lindex $accumulators 0]]
+set macro_height [expr {max([height_of [lindex $frame_stores 0]], 2 * [height_of [lindex $bands 0]], 2 * [height_of [lindex $accumulators 0]])}]
+set west_bank [expr {2 * $band_width + $channel}]
+set east_bank [expr {4 * $frame_width + 2 * $accumulator_width + 3 * $channel}]
+set fixed_width [expr {$west_bank + $east_bank + 2 * $halo_x}]
+
+# column width and strip height
+# The current row memory is narrower than band 2 above it and stands against the west channel, so its
+# pins face a pocket that widens the lower half of the column. For a core area the column width is found
+# where the column and the strip come out equally dense, unless that makes the core wider than 1.3
+# times its height.
+set pocket [expr {([width_of [lindex $bands 2]] - [width_of $current_row]) * [height_of $current_row]}]
+proc size_regions {core_area} {
+    set low 5.0
+    set high 150.0
+    for {set step 0} {$step < 60} {incr step} {
+        set column_width [expr {($low + $high) / 2}]
+        set core_width [expr {$::fixed_width + $column_width}]
+        set strip_height [expr {$core_area / $core_width - $::macro_height - $::halo_y}]
+        set column_density [expr {$::placed_column / ($column_width * $::macro_height + $::pocket)}]
+        set strip_density [expr {$strip_height > 0 ? $::placed_strip / ($strip_height * $core_width) : 1e9}]
+        if {$column_density > $strip_density} {
+            set low $column_width
+        } else {
+            set high $column_width
+        }
+    }
+    # aspect at most 1.3, with room for the grid
+    if {$core_width * $core_width / $core_area > 1.28} {
+        set core_width [expr {sqrt(1.28 * $core_area)}]
+        set column_width [expr {$core_width - $::fixed_width}]
+        set strip_height [expr {$core_area / $core_width - $::macro_height - $::halo_y}]
+        set column_density [expr {$::placed_column / ($column_width * $::macro_height + $::pocket)}]
+        set strip_density [expr {$::placed_strip / ($strip_height * $core_width)}]
+    }
+    return [list $column_width $core_width $strip_height [expr {max($column_density, $strip_density)}]]
+}
+set core_area [expr {$macro_area + $final_area / $utilization}]
+lassign [size_regions $core_area] column_width core_width strip_height placed_density
+while {$placed_density > $placement_limit} {
+    set core_area [expr {$core_area * 1.01}]
+    lassign [size_regions $core_area] column_width core_width strip_height placed_density
+}
+
+# outline on the site grid
+# The core top is on both the row grid and the M4 track grid (2.16 um is eight rows and 45 tracks), so
+# macros that are flush with it keep their pins on track.
+set site_width 0.054
+set grid 2.16
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil(($macro_height + $halo_y + $strip_height) / $grid) * $grid}]
+set aspect [expr {$core_width / $core_height}]
+set margin $grid
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macro columns
+# All memory pins sit on the left edge. The west columns are mirrored so that the band pins face east
+# into the column. In the east bank each pair faces across its channel, and pairs stand back to back.
+set core_top [expr {$margin + $core_height}]
+proc place_memory {inst x y orientation} {
+    set track 0.048
+    set y [expr {floor($y / $track + 1e-6) * $track}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+    return [expr {[[$inst getBBox] xMax] / double($::dbu)}]
+}
+proc place_stack {upper lower x orientation} {
+    place_memory $upper $x [expr {$::core_top - [height_of $upper]}] $orientation
+    place_memory $lower $x [expr {$::core_top - [height_of $upper] - [height_of $lower]}] $orientation
+}
+
+set x $margin
+place_stack [lindex $bands 0] [lindex $bands 1] $x MY
+set x [expr {$x + $band_width + $channel}]
+set band_edge [place_memory [lindex $bands 2] $x [expr {$core_top - [height_of [lindex $bands 2]]}] MY]
+place_memory $current_row $x [expr {$core_top - [height_of [lindex $bands 2]] - [height_of $current_row]}] MY
+set column_left [expr {$band_edge + $halo_x}]
+
+# The east bank is laid from the east edge inwards, so that its last column is flush with the core.
+set x [expr {$margin + $core_width}]
+foreach {upper lower orientation} [list [lindex $accumulators 2] [lindex $accumulators 3] R0 \
+                                        [lindex $accumulators 0] [lindex $accumulators 1] MY] {
+    set x [expr {$x - $accumulator_width}]
+    place_stack $upper $lower $x $orientation
+    if {$orientation eq "R0"} {
+        set x [expr {$x - $channel}]
+    }
+}
+foreach {east_member west_member} [lreverse $frame_stores] {
+    set x [expr {$x - $frame_width}]
+    place_memory $east_member $x [expr {$core_top - [height_of $east_member]}] R0
+    set x [expr {$x - $channel - $frame_width}]
+    place_memory $west_member $x [expr {$core_top - [height_of $west_member]}] MY
+}
+set column_right [expr {[[[lindex $frame_stores 0] getBBox] xMin] / double($dbu) - $halo_x}]
+set column_width [expr {$column_right - $column_left}]
+
+# rows and taps
+# Row pieces under 14 um beside a macro would get no tap, so the channels keep none.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+
+# routing layers
+# Signals are routed on M2 to M7, with M1 inside the cells, and M8 and M9 carry power only.
+set_routing_layers -signal M2-M7
+$block setMinRoutingLayer [[[[ord::get_db] getTech] findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [[[[ord::get_db] getTech] findLayer M7] getRoutingLevel]
+
+# pins by edge
+# The streams and the clock enter from the west and the output leaves east, over the banks on M6.
+# The register port, TAP and scan pins stand on the south edge beside the strip.
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+set west_ports [port_names {clk rst_n cur_* ref_*}]
+set east_ports [port_names {out_*}]
+set south_ports [port_names {reg_* tck trst_n tms tdi tdo test_mode scan_*}]
+
+# The clock root sits at the middle of the west edge, level with the column.
+place_pin -pin_name clk -layer M6 -location [list 0 [expr {$margin + $core_height / 2}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names [lsearch -all -inline -not $west_ports clk] -region left:*
+set_io_pin_constraint -pin_names $east_ports -region right:*
+set_io_pin_constraint -pin_names $south_ports -region bottom:*
+place_pins -hor_layers M6 -ver_layers M5
+
+# plan
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set report [open $stage_dir/floorplan.txt w]
+puts $report [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
+puts $report [format "macro area %.0f um2, free area %.0f um2" $macro_area $free_area]
+puts $report [format "netlist cells %.0f um2 (column %.0f, strip %.0f), %d flops to scan" [expr {$column_area + $strip_area}] $column_area $strip_area $flops]
+puts $report [format "planned final cells %.0f um2, utilization %.1f%%" $final_area [expr {100 * $final_area / $free_area}]]
+set strip_height [expr {[[[lindex $bands 1] getBBox] yMin] / double($dbu) - $halo_y - $margin}]
+puts $report [format "column %.2f um wide (x %.2f to %.2f) and a pocket of %.0f um2, %.0f um2 at placement, %.1f%%" \
+    $column_width $column_left $column_right $pocket $placed_column [expr {100 * $placed_column / ($column_width * $macro_height + $pocket)}]]
+puts $report [format "strip %.2f um high, %.0f um2 at placement, %.1f%%" \
+    $strip_height $placed_strip [expr {100 * $placed_strip / ($strip_height * $core_width)}]]
+close $report
+puts [read [open $stage_dir/floorplan.txt]]
+
+write_db $stage_dir/floorplan.odb
