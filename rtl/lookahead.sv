@@ -1,5 +1,5 @@
 module lookahead #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -120,11 +120,16 @@ module memory_bist (
   assign bist_addr_256       = address[7:0];
   assign bist_wdata_256      = {256{value}};
 
-  // read check pipeline: read data one cycle after the read, compare, record
+  // read check pipeline: read data one cycle after the read, reduce beside each
+  // memory, compare, record
   logic                 check_long;
   logic                 check_short;
   logic                 check_value;
   logic [10:0]          check_address;
+  logic                 compare_long;
+  logic                 compare_short;
+  logic                 compare_value;
+  logic [10:0]          compare_address;
   logic [MEMORIES-1:0]  mismatch;
   logic [MEMORIES-1:0]  error;
   logic [10:0]          error_address;
@@ -147,16 +152,27 @@ module memory_bist (
     end
     all_zero[11] = current_row_rdata == '0;
     all_one[11]  = &current_row_rdata;
-
-    for (int i = 0; i < MEMORIES; i++) begin
-      mismatch[i] = (i < 4 ? check_long : check_short) && !(check_value ? all_one[i] : all_zero[i]);
-    end
   end
 
+  // The reductions are registered next to their memories, because the read data of the east and
+  // west banks cannot reach one compare within the read cycle.
+  logic [MEMORIES-1:0] all_zero_q;
+  logic [MEMORIES-1:0] all_one_q;
+
   always_ff @(posedge clk) begin
-    check_value   <= value;
-    check_address <= address;
-    error_address <= check_address;
+    all_zero_q      <= all_zero;
+    all_one_q       <= all_one;
+    check_value     <= value;
+    check_address   <= address;
+    compare_value   <= check_value;
+    compare_address <= check_address;
+    error_address   <= compare_address;
+  end
+
+  always_comb begin
+    for (int i = 0; i < MEMORIES; i++) begin
+      mismatch[i] = (i < 4 ? compare_long : compare_short) && !(compare_value ? all_one_q[i] : all_zero_q[i]);
+    end
   end
 
   // results
@@ -167,6 +183,8 @@ module memory_bist (
       issuing     <= 1'b0;
       check_long  <= 1'b0;
       check_short <= 1'b0;
+      compare_long <= 1'b0;
+      compare_short <= 1'b0;
       error       <= '0;
       bist_done   <= 1'b0;
       bist_fail   <= '0;
@@ -174,6 +192,8 @@ module memory_bist (
       start_armed <= !start_sync;
       check_long  <= issuing && !write;
       check_short <= issuing && short_active && !write;
+      compare_long  <= check_long;
+      compare_short <= check_short;
       error       <= mismatch;
 
       if (start) begin
@@ -185,7 +205,7 @@ module memory_bist (
         if (issuing && last_operation) begin
           issuing <= 1'b0;
         end
-        if (running && !issuing && !check_long && !check_short && error == '0) begin
+        if (running && !issuing && !check_long && !check_short && !compare_long && !compare_short && error == '0) begin
           running   <= 1'b0;
           bist_done <= 1'b1;
         end
