@@ -59,13 +59,20 @@ set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 # resets of clk and tck
 # In normal operation rst_n and trst_n are asserted asynchronously and released through two-flop
 # synchronizers (the TAP's reset acts at once), so their paths into registers are held to one clk period
-# and have no hold check. In capture and shift they take the test budget of their clock.
-if {$mode in {func bist}} {
+# and have no hold check. The flow times them the same way.
+if {$mode in {func bist flow}} {
     set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n trst_n}] -to [all_registers]
     set_false_path -hold -from [get_ports {rst_n trst_n}] -to [all_registers] ;# asynchronous, no hold check
+    if {$mode eq "flow"} {
+        # The flow gives both resets a zero delay, so that the reset gating of the stream handshakes
+        # is timed and every input has a delay.
+        set_input_delay {*}$at_clk 0 [get_ports rst_n]
+        set_input_delay {*}$at_tck 0 [get_ports trst_n]
+    }
 } else {
-    set_input_delay {*}$at_clk -max $test_budget [get_ports rst_n]
-    set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
+    # The tester holds rst_n high through capture and shift, so its pin, which bypasses the
+    # synchronizer in test mode, never switches there.
+    set_case_analysis 1 [get_ports rst_n]
     set_input_delay {*}$at_tck -max $tap_budget [get_ports trst_n]
     set_input_delay {*}$at_tck -min 0 [get_ports trst_n]
 }

@@ -96,8 +96,8 @@ proc size_regions {core_area} {
         }
     }
     # aspect at most 1.3, with room for the grid
-    if {$core_width * $core_width / $core_area > 1.28} {
-        set core_width [expr {sqrt(1.28 * $core_area)}]
+    if {$core_width * $core_width / $core_area > 1.295} {
+        set core_width [expr {sqrt(1.295 * $core_area)}]
         set column_width [expr {$core_width - $::fixed_width}]
         set strip_height [expr {$core_area / $core_width - $::macro_height - $::halo_y}]
         set column_density [expr {$::placed_column / ($column_width * $::macro_height + $::pocket)}]

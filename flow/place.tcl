@@ -169,6 +169,13 @@ puts [format "placement: column %.1f%%, strip %.1f%% planned, target density %.2
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
 repair_design
+
+# setup repair
+# Placed timing is judged after repair, because the long wires to the memory banks are only
+# buffered and sized here.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
 
