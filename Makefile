@@ -104,7 +104,7 @@ equivalence: $(EQUIV_DIR)/passed
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
 
 clean:
