@@ -331,3 +331,71 @@ After global placement the flops are split into four groups interleaved by locat
 The 16 chains, four per group and none crossing a group, are within 5% of each other in length.
 The chain check is the shift test of the scan design lecture notes (section "Scan Design, Design & test Procedure"), run on the final netlist through the stagger.
 Memory BIST (interface document, section "Memory BIST") is simulated on the final netlist.
+
+Floorplan
+---------
+
+The outline is a rectangle sized for 53% standard-cell utilization, which is standard-cell area (taps included, fill and decap not) over core area less macro area.
+Synthesis gives about 7,550 um2 of cells, which scan flops, placement repair, the clock tree and hold repair take to about 9,600 um2 by the end of routing (the flow plans 8% growth at placement and 15% in all).
+With 28,949 um2 of memories the core is 28,949 + 9,600 / 0.53 = 47,050 um2, and the first placement (run 03) has a core of 246.94 x 192.24 um (aspect 1.28) inside a die 2.16 um larger on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+     - Placed density (run 03)
+   * - west bank
+     - two memory columns, 70.5 um wide
+     - band 0 over band 1, band 2 over the current row memory, mirrored so that their pins face east
+     -
+   * - column
+     - 45.7 um between the banks, and the pocket beside the current row memory
+     - search window, cost lanes, current block, intra cost, search control
+     - 61.5%
+   * - east bank
+     - six memory columns, 126.8 um wide
+     - frame stores 0 to 3 and two accumulator stacks (0 over 1, 2 over 3), in back-to-back pairs that share a pin channel
+     -
+   * - strip
+     - 23.2 um along the south edge, under both banks
+     - intake, propagation, output, register port, BIST, TAP, clock control
+     - 54.8%
+
+No region is planned above 70% density at placement, because legalization from 65% has cost 130 ps on this kit.
+Pin channels are 4 um wide with no rows, and the pins climb to M5 to M7 over the memories.
+The stream inputs and ``clk`` are on the west edge (M6), the output stream on the east edge (M6), and the register port, TAP and scan pins on the south edge (M5).
+The clock root is at the middle of the west edge, and the four stagger gates are fixed beside it.
+
+Signals use M1 to M7.
+The grid has M1 and M2 rails, M5 and M7 straps over the whole core that also reach the memories' M4 supply pins, M6 ties, and an M8/M9 mesh on a 50 um pitch over bumps 50 um apart for each rail, VDD at (12.5 + 50 *i*, 12.5 + 50 *j*) um from the core corner and VSS 25 um further in both directions.
+Static IR drop must stay within 3% per rail at 1.25 times the power of each workload, which is 2.4% at the measured power.
+The memories count 4 mW (2048x39), 5 mW (256x256) and 3 mW (256x128) in the functional workload and 0.2 mW each in shift, at the slow corner, less what their Liberty views already give.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Band read to window register
+     - 240 ps memory clock to output (derated), about 40 ps of wire, a 3:1 bank select, five 2:1 rotate levels and the window load multiplexer, about 560 ps with setup, against 915 ps
+   * - Accumulator update
+     - read register, 16-bit saturating add, forward multiplexer, 55 ps memory setup
+   * - Stream inputs
+     - 380 ps outside, registered next to the pins
+   * - Stream outputs
+     - 425 ps outside, registered and driven across the east bank
+   * - Register port
+     - 2.0 ns on ``reg_clk``
+   * - TAP and scan pins
+     - 40% of their clock
+   * - Crossings and asynchronous inputs
+     - one ``clk`` period (943 ps)
+   * - Search throughput
+     - 2,400 lane-cycles a block (372 cycles at six lanes)
+   * - Propagation throughput
+     - 8 cycles a block a frame
