@@ -26,6 +26,10 @@ STEP_LOG_FAULTS := SDC-002|STA-036[0-9]|STA-0471
 # simulation: $(SIM_RUN) -f FILES.f --top TOP --seed N
 SIM_RUN = $(SIM) sim
 
+# the sign-off scripts' own runs, on four threads, with netlists run without their timing
+SIM_CHECK_OPTIONS := --threads 4
+SIM_NETLIST_OPTIONS := $(SIM_CHECK_OPTIONS) -nospecify
+
 # equivalence of the last netlist with the RTL
 EQUIV_JOB := tools/eqcheck.yaml
 EQUIV_REF = $(SYNTH) ref --top $(TOP) $(foreach lib,$(KIT_LIBS) $(MEMORY_LIBS),--lib $(lib)) --remove-port scan_out
