@@ -1,0 +1,149 @@
+# sign-off checks that the sign-off command does not make, on the final netlist and layout by default
+
+CHECKS := $(BUILD)/checks
+CHECK_SCRIPTS := signoff/scripts
+CHECK_PYTHON := python3 -B
+CHECK_NETLIST ?= $(BUILD)/final/$(TOP).v
+CHECK_DEF ?= $(BUILD)/final/$(TOP).def
+CHECK_DB ?= $(BUILD)/route/route.odb
+CHAIN_MAP ?= $(BUILD)/place/scan_chains.tsv
+CLOCK_SPEF ?=
+BIST_FAULT ?= u_band_1,77,200
+
+# targets of the requirements
+INSERTION_MAX_PS := 350
+SKEW_MAX_PS := 80
+SLVT_MAX_PERCENT := 28
+HOLD_MAX_PERCENT := 8
+UTILIZATION_MAX_PERCENT := 53
+
+# kit views and memory models
+CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+MEMORY_MACROS := fakeram7_2048x39 fakeram7_256x256 fakeram_256x128
+MEMORY_MODELS := $(foreach memory,$(MEMORY_MACROS),tb/models/$(memory).sv)
+RVT_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) $(CHECK_PLATFORM)/verilog/stdcell/empty.v
+VT_MODELS := $(CHECKS)/models/vt_variants.v
+NETLIST_MODELS = $(MEMORY_MODELS) $(RVT_MODELS) $(VT_MODELS)
+LAYOUT_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach memory,$(MEMORY_MACROS),$(CHECK_PLATFORM)/lef/$(memory).lef)
+
+# sub-makes read the makefile that this one was started with
+check_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+
+CHECK_TARGETS := check-flush check-reset check-clocks check-slvt check-hold check-utilization check-bist
+.PHONY: checks checks-bad $(CHECK_TARGETS)
+
+# every check, on past a failure
+checks:
+	@failed=; for check in $(CHECK_TARGETS); do \
+		$(check_make) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; echo "checks: PASS"
+
+# The kit has behavioral models for its RVT cells only, so the LVT and SLVT cells are wrappers of them.
+$(VT_MODELS): $(CHECK_SCRIPTS)/cell_models.py
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/cell_models.py --output $@ $(RVT_MODELS)
+
+# scan chain flush through the stagger
+check-flush: $(VT_MODELS)
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/chain_flush.py --netlist $(CHECK_NETLIST) --chain-map $(CHAIN_MAP) \
+		--models $(NETLIST_MODELS) --bench $(CHECK_SCRIPTS)/chain_flush_tb.sv --simulator "$(SIM_RUN)" \
+		--options="$(SIM_NETLIST_OPTIONS)" --work $(CHECKS)/flush
+
+# control outputs after reset, four-state, on the RTL and the netlist
+check-reset: $(VT_MODELS)
+	@status=0; \
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/reset_known.py --design $(DESIGN_JSON) --models $(MEMORY_MODELS) $(RVT_MODELS) \
+		--bench $(CHECK_SCRIPTS)/reset_known_tb.sv --simulator "$(SIM_RUN)" --options="$(SIM_CHECK_OPTIONS)" \
+		--work $(CHECKS)/reset || status=1; \
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/reset_known.py --netlist $(CHECK_NETLIST) --chain-map $(CHAIN_MAP) \
+		--models $(NETLIST_MODELS) --bench $(CHECK_SCRIPTS)/reset_known_tb.sv --simulator "$(SIM_RUN)" \
+		--options="$(SIM_NETLIST_OPTIONS)" --work $(CHECKS)/reset || status=1; \
+	exit $$status
+
+# clk insertion delay and skew in func and shift
+# The first mode extracts the parasitics into the SPEF that the second reads, unless CLOCK_SPEF names one.
+clock_spef = $(or $(CLOCK_SPEF),$(CHECKS)/clocks/slow.spef)
+clock_tree = env MODE=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(3) CLOCK_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+	LIBERTY_FILES="$(KIT_LIBS) $(MEMORY_LIBS)" MEMORY_COUNT=12 INSERTION_MAX_PS=$(INSERTION_MAX_PS) SKEW_MAX_PS=$(SKEW_MAX_PS) \
+	$(PNR_RUN) $(CHECK_SCRIPTS)/clock_tree.tcl
+
+check-clocks: THREADS = 4
+check-clocks:
+	@mkdir -p $(CHECKS)/clocks
+	@$(if $(CLOCK_SPEF),,rm -f $(clock_spef))
+	@status=0; for mode in func shift; do \
+		$(call clock_tree,$$mode,$(CHECK_DB),$(clock_spef)) > $(CHECKS)/clocks/$$mode.log 2>&1; \
+		exit_status=$$?; grep '^clock tree' $(CHECKS)/clocks/$$mode.log; \
+		if [ $$exit_status -ne 0 ] || ! grep -q "^clock tree $$mode: PASS" $(CHECKS)/clocks/$$mode.log; then \
+			grep -q "^clock tree $$mode: FAIL" $(CHECKS)/clocks/$$mode.log || \
+				{ tail -5 $(CHECKS)/clocks/$$mode.log; echo "clock tree $$mode: FAIL no verdict"; }; \
+			status=1; fi; \
+	done; exit $$status
+
+# cell shares and utilization
+check-slvt:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/slvt_share.py --netlist $(CHECK_NETLIST) --macros $(MEMORY_MACROS) \
+		--max-percent $(SLVT_MAX_PERCENT)
+
+check-hold:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_share.py --def $(CHECK_DEF) --lef $(LAYOUT_LEFS) --hold-instances 'hold*' \
+		--hold-masters 'HB*' --max-percent $(HOLD_MAX_PERCENT)
+
+check-utilization:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/utilization.py --def $(CHECK_DEF) --lef $(LAYOUT_LEFS) --fill 'FILLER*' 'DECAP*' \
+		--max-percent $(UTILIZATION_MAX_PERCENT)
+
+# memory BIST through the TAP, clean and with a planted fault
+check-bist: $(VT_MODELS)
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/memory_bist.py --netlist $(CHECK_NETLIST) --fault $(BIST_FAULT) \
+		--models $(NETLIST_MODELS) --bench $(CHECK_SCRIPTS)/memory_bist_tb.sv --simulator "$(SIM_RUN)" \
+		--options="$(SIM_NETLIST_OPTIONS)" --work $(CHECKS)/bist
+
+# bad inputs
+# Each check runs on a copy of its input with a fault planted, and must fail with the message given.
+# A check that passes there, or fails for another reason, fails this target.
+BAD := $(CHECKS)/bad
+BAD_MEMORY_FAULT := u_accumulator_2,200,100
+plant = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/plant.py
+
+define expect_failure
+	@echo "bad input, $(1):"
+	@if $(2) > $(BAD)/$(1).log 2>&1; then tail -3 $(BAD)/$(1).log; echo "bad input, $(1): FAIL the check passed"; \
+		exit 1; fi
+	@grep -E '$(3)' $(BAD)/$(1).log || { tail -5 $(BAD)/$(1).log; \
+		echo "bad input, $(1): FAIL the check failed without the expected message"; exit 1; }
+endef
+
+checks-bad: $(VT_MODELS)
+	@mkdir -p $(BAD)
+	@$(plant) chain-link --input $(CHECK_NETLIST) --chain-map $(CHAIN_MAP) --chain 5 --output $(BAD)/chain_link.v
+	$(call expect_failure,flush,$(check_make) check-flush CHECK_NETLIST=$(BAD)/chain_link.v \
+		CHECKS=$(BAD)/checks,chain 5 .* [1-9][0-9]* mismatches)
+	@$(plant) wrong-group --input $(CHECK_NETLIST) --chain-map $(CHAIN_MAP) --chain 5 --output $(BAD)/wrong_group.v
+	$(call expect_failure,flush_stagger,$(check_make) check-flush CHECK_NETLIST=$(BAD)/wrong_group.v \
+		CHECKS=$(BAD)/checks,chain 5 .* [1-9][0-9]* stagger errors)
+	@$(plant) undriven-output --input $(CHECK_NETLIST) --port out_tvalid --output $(BAD)/undriven.v
+	$(call expect_failure,reset,$(check_make) check-reset CHECK_NETLIST=$(BAD)/undriven.v \
+		CHECKS=$(BAD)/checks,reset netlist: FAIL RESET FAIL out_tvalid unknown)
+	@env CLOCK_DB=$(CHECK_DB) PLANTED_DB=$(BAD)/unclocked.odb $(PNR_RUN) $(CHECK_SCRIPTS)/plant_clock.tcl \
+		> $(BAD)/plant_clock.log 2>&1 || { tail -5 $(BAD)/plant_clock.log; exit 1; }
+	@grep '^planted' $(BAD)/plant_clock.log
+	$(call expect_failure,clocks_unclocked,$(check_make) check-clocks CHECK_DB=$(BAD)/unclocked.odb \
+		CHECKS=$(BAD)/checks,is reached by no clock)
+	$(call expect_failure,clocks_tight,$(check_make) check-clocks INSERTION_MAX_PS=100 \
+		CHECKS=$(BAD)/checks,insertion [0-9.]+ ps over 100 ps)
+	@$(plant) slvt --input $(CHECK_NETLIST) --output $(BAD)/slvt.v
+	$(call expect_failure,slvt,$(check_make) check-slvt CHECK_NETLIST=$(BAD)/slvt.v,slvt share: FAIL)
+	@$(plant) hold-names --input $(CHECK_DEF) --output $(BAD)/hold.def
+	$(call expect_failure,hold,$(check_make) check-hold CHECK_DEF=$(BAD)/hold.def,hold share: FAIL [0-9.]+%)
+	@$(plant) doubled-cells --input $(CHECK_DEF) --output $(BAD)/doubled.def
+	$(call expect_failure,utilization,$(check_make) check-utilization CHECK_DEF=$(BAD)/doubled.def,utilization: FAIL [0-9.]+%)
+	@head -n 2000 $(CHECK_DEF) > $(BAD)/truncated.def
+	$(call expect_failure,utilization_truncated,$(check_make) check-utilization \
+		CHECK_DEF=$(BAD)/truncated.def,utilization: FAIL cannot run)
+	$(call expect_failure,bist,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/memory_bist.py --netlist $(CHECK_NETLIST) \
+		--fault $(BIST_FAULT) --clean-fault $(BAD_MEMORY_FAULT) --models $(NETLIST_MODELS) \
+		--bench $(CHECK_SCRIPTS)/memory_bist_tb.sv --simulator "$(SIM_RUN)" --options="$(SIM_NETLIST_OPTIONS)" \
+		--work $(BAD)/bist,memory bist clean: FAIL BIST FAIL a memory failed)
+	@echo "checks-bad: PASS every check failed on its bad input"
