@@ -264,7 +264,7 @@ module qp_output (
       end
     end else if (output_free) begin
       output_valid <= result_valid;
-      output_last  <= stage_last[STAGES-1];
+      output_last  <= result_valid && stage_last[STAGES-1];
     end else if (result_valid) begin
       skid_valid <= 1'b1;
     end
