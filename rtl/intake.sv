@@ -70,7 +70,7 @@ module intake (
     FRAME
   } frame_state_t;
 
-  // size limits of the last column and row index
+  // index of the last column or row, the size taken to its bounds
   function automatic logic [8:0] last_index(input logic [8:0] size, input logic [8:0] largest);
     logic [8:0] index;
     if (size < 9'd8) begin
@@ -102,6 +102,7 @@ module intake (
   assign last_block_row = last_y[8:3];
   assign padded_rows    = ~last_y[2:0];
 
+  // current stream counters
   logic       current_accept;
   logic [4:0] accept_beat;
   logic [8:0] accept_row;
@@ -115,7 +116,6 @@ module intake (
   logic [1:0] fifo_count;
   logic [1:0] fifo_count_next;
   logic       head_pop;
-
 
   // frame start
   frame_state_t state;
@@ -370,10 +370,7 @@ module intake (
   logic         copy_final;
   logic         head_write_complete;
 
-  assign head_last_beat = write_beat == last_beat;
-  assign head_top_row   = write_row[2:0] == 3'd7 && write_row[8:3] != last_block_row;
-  assign head_last_row  = write_row == last_y;
-  assign head_copies    = head_last_row ? padded_rows : 3'd0;
+  assign head_copies = head_last_row ? padded_rows : 3'd0;
 
   pixel_padding u_current_padding (
     .data_in     (head_data),
@@ -382,12 +379,14 @@ module intake (
     .data_out    (head_padded)
   );
 
+  // words 0 to ceil(W/16)-1 of a row are written, and the bytes of the
+  // last word from column W on repeat column W-1
   assign cur_wr_valid = head_valid && !head_written && !bist_active;
   assign cur_wr_addr  = copy_address + {3'd0, write_beat};
   assign cur_wr_data  = head_padded;
 
-  // the last row is written again into each padded row below it, which
-  // stay within its block row, so neither memory's row index wraps
+  // row H-1 is also written into each padded row below it, all within its
+  // block row, so the copy addresses need no wrap
   assign current_write_done  = cur_wr_valid && cur_wr_ready;
   assign copy_final          = copy_count == head_copies;
   assign head_write_complete = head_written || (current_write_done && copy_final);
@@ -395,6 +394,9 @@ module intake (
   assign next_row_address = row_address == 8'd210 ? 8'd0 : row_address + 8'd30;
 
   // top line words from the last row of a block row
+  // a row with an odd beat count ends in a half word, so its last beat goes
+  // to the half register first and then fills both halves, because the band
+  // has no write mask and the upper half lies beyond the padded width
   logic [127:0] top_half;
   logic [1:0]   top_buffer;
   logic [7:0]   top_base;
@@ -441,27 +443,37 @@ module intake (
       head_written     <= 1'b0;
       head_half_loaded <= 1'b0;
       head_word_loaded <= 1'b0;
+      head_last_beat   <= 1'b0;
+      head_top_row     <= 1'b0;
+      head_last_row    <= 1'b0;
     end else begin
       if (commit) begin
-        write_beat   <= 5'd0;
-        write_row    <= 9'd0;
-        row_address  <= 8'd0;
-        copy_address <= 8'd0;
-        copy_count   <= 3'd0;
-        top_buffer   <= 2'd1;
+        write_beat     <= 5'd0;
+        write_row      <= 9'd0;
+        row_address    <= 8'd0;
+        copy_address   <= 8'd0;
+        copy_count     <= 3'd0;
+        top_buffer     <= 2'd1;
+        head_last_beat <= chosen_last_x[8:4] == 5'd0;
+        head_top_row   <= 1'b0;
+        head_last_row  <= 1'b0;
       end else if (head_pop) begin
         copy_count <= 3'd0;
         if (head_last_beat) begin
-          write_beat   <= 5'd0;
-          write_row    <= write_row + 9'd1;
-          row_address  <= next_row_address;
-          copy_address <= next_row_address;
+          write_beat     <= 5'd0;
+          write_row      <= write_row + 9'd1;
+          row_address    <= next_row_address;
+          copy_address   <= next_row_address;
+          head_last_beat <= last_beat == 5'd0;
+          head_top_row   <= write_row[2:0] == 3'd6 && write_row[8:3] != last_block_row;
+          head_last_row  <= write_row + 9'd1 == last_y;
           if (write_row[2:0] == 3'd7) begin
             top_buffer <= top_buffer == 2'd2 ? 2'd0 : top_buffer + 2'd1;
           end
         end else begin
-          write_beat   <= write_beat + 5'd1;
-          copy_address <= row_address;
+          write_beat     <= write_beat + 5'd1;
+          copy_address   <= row_address;
+          head_last_beat <= write_beat + 5'd1 == last_beat;
         end
       end else if (current_write_done && !copy_final) begin
         copy_count   <= copy_count + 3'd1;
@@ -531,7 +543,7 @@ module intake (
   logic         reference_half_loaded;
   logic [4:0]   reference_beat;
   logic [8:0]   reference_row;
-  logic [8:0]   reference_row_next;
+  logic         reference_row_turn;
   logic [8:0]   reference_effective_row;
   logic [7:0]   reference_row_address;
   logic         reference_last_beat;
@@ -544,14 +556,11 @@ module intake (
   logic         reference_frame_end;
   logic         reference_row_allowed;
   logic         reference_searching;
-  logic [5:0]   released_block_rows;
-  logic [5:0]   limit_block_row;
+  logic         block_row_known;
   logic [9:0]   reference_limit;
   logic         row_within_limit;
 
   assign reference_accept     = ref_tvalid && reference_ready;
-  assign reference_last_beat  = reference_beat == last_beat;
-  assign reference_last_row   = reference_row == last_y;
   assign reference_start      = !reference_active && reference_pending && band_free;
 
   pixel_padding u_reference_padding (
@@ -569,28 +578,17 @@ module intake (
   assign reference_frame_end  = reference_pop && reference_last_beat && reference_last_row;
   assign reference_valid_next = (reference_valid && !reference_pop) || reference_accept;
 
-  // one beat at a time, and never across a row end in one step
-  always_comb begin
-    if (reference_start) begin
-      reference_row_next = 9'd0;
-    end else if (reference_pop && reference_last_beat) begin
-      reference_row_next = reference_row + 9'd1;
-    end else begin
-      reference_row_next = reference_row;
-    end
-  end
-
   // the padded rows go with row H-1, so that row is allowed only with them
-  assign reference_effective_row = reference_row_next == last_y ? {last_y[8:3], 3'd7} : reference_row_next;
-
-  // rows up to 8 by + 31 while the band's frame is searched, 31 before
-  assign limit_block_row = search_block_row < released_block_rows ? search_block_row : released_block_rows;
+  assign reference_effective_row = reference_last_row ? {last_y[8:3], 3'd7} : reference_row;
 
   assign row_within_limit = {1'b0, reference_effective_row} <= reference_limit;
 
+  // rows up to 8 by + 31 while the band's frame is searched, 31 before
+  // the block row index counts only once it has read 0 in this frame, so that
+  // a value left from the frame before never opens the band early
   always_ff @(posedge clk) begin
-    if (reference_searching && search_active) begin
-      reference_limit <= {1'b0, limit_block_row, 3'd0} + 10'd31;
+    if (reference_searching && search_active && block_row_known) begin
+      reference_limit <= {1'b0, search_block_row, 3'd0} + 10'd31;
     end else begin
       reference_limit <= 10'd31;
     end
@@ -600,6 +598,7 @@ module intake (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reference_ready       <= 1'b0;
+      reference_row_turn    <= 1'b0;
       reference_active      <= 1'b0;
       reference_pending     <= 1'b0;
       band_free             <= 1'b1;
@@ -608,11 +607,16 @@ module intake (
       reference_beat        <= 5'd0;
       reference_row         <= 9'd0;
       reference_row_address <= 8'd0;
+      reference_last_beat   <= 1'b0;
+      reference_last_row    <= 1'b0;
       reference_searching   <= 1'b0;
-      released_block_rows   <= 6'd0;
+      block_row_known       <= 1'b0;
     end else begin
-      reference_ready <= reference_active && !reference_frame_end && !reference_valid_next
-                      && !(reference_pop && reference_last_beat) && reference_row_allowed && !bist_active;
+      // one beat in flight, and a pause of two cycles at each row start while
+      // the limit check catches up with the new row
+      reference_row_turn <= reference_start || (reference_pop && reference_last_beat);
+      reference_ready    <= reference_active && !reference_frame_end && !reference_valid_next && !reference_row_turn
+                         && !(reference_pop && reference_last_beat) && reference_row_allowed && !bist_active;
 
       if (commit) begin
         reference_pending <= 1'b1;
@@ -648,25 +652,30 @@ module intake (
         reference_beat        <= 5'd0;
         reference_row         <= 9'd0;
         reference_row_address <= 8'd0;
+        reference_last_beat   <= last_beat == 5'd0;
+        reference_last_row    <= 1'b0;
       end else if (reference_pop) begin
         if (reference_last_beat) begin
           reference_beat        <= 5'd0;
-          reference_row         <= reference_row_next;
+          reference_row         <= reference_row + 9'd1;
           reference_row_address <= reference_row_address == 8'd235 ? 8'd0 : reference_row_address + 8'd5;
+          reference_last_beat   <= last_beat == 5'd0;
+          reference_last_row    <= reference_row + 9'd1 == last_y;
         end else begin
-          reference_beat <= reference_beat + 5'd1;
+          reference_beat      <= reference_beat + 5'd1;
+          reference_last_beat <= reference_beat + 5'd1 == last_beat;
         end
       end
 
       if (search_frame_start) begin
         reference_searching <= 1'b1;
-        released_block_rows <= 6'd0;
+        block_row_known     <= 1'b0;
       end else begin
         if (band_release) begin
           reference_searching <= 1'b0;
         end
-        if (cur_rows_release && reference_searching && released_block_rows != 6'd63) begin
-          released_block_rows <= released_block_rows + 6'd1;
+        if (search_block_row == 6'd0) begin
+          block_row_known <= 1'b1;
         end
       end
     end
@@ -683,8 +692,9 @@ module intake (
 
   assign ref_tready = reference_ready;
 
-  // band write register, top line words first
+  // band write register
   logic         band_load;
+  logic         band_source_top;
   logic [255:0] band_data;
   logic [1:0]   band_bank;
   logic [7:0]   band_address;
@@ -696,8 +706,12 @@ module intake (
   assign top_word       = write_beat[4:1];
   assign reference_word = reference_beat[4:1];
 
+  // the band register serves only the top line while the head of the queue
+  // is in a top line row, which keeps the wide select on two registers
+  assign band_source_top = head_valid && head_top_row;
+
   assign top_load        = top_request && !band_valid && !bist_active;
-  assign reference_load  = reference_request && !band_valid && !bist_active && !top_request;
+  assign reference_load  = reference_request && !band_valid && !bist_active && !band_source_top;
   assign band_load       = top_load || reference_load;
   assign band_write_done = band_wr_valid && band_wr_ready;
 
@@ -707,7 +721,7 @@ module intake (
       band_copies <= 3'd0;
     end else if (band_load) begin
       band_valid  <= 1'b1;
-      band_copies <= (top_load || !reference_last_row) ? 3'd0 : padded_rows;
+      band_copies <= (band_source_top || !reference_last_row) ? 3'd0 : padded_rows;
     end else if (band_write_done) begin
       if (band_copies == 3'd0) begin
         band_valid <= 1'b0;
@@ -719,9 +733,9 @@ module intake (
 
   always_ff @(posedge clk) begin
     if (band_load) begin
-      band_top     <= top_load;
+      band_top     <= band_source_top;
       band_row_end <= reference_last_beat;
-      if (top_load) begin
+      if (band_source_top) begin
         band_data    <= {head_padded, top_half};
         band_bank    <= word_bank(top_word);
         band_address <= top_base + {5'd0, word_group(top_word)};
