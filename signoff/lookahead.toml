@@ -40,3 +40,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after placement"
+
+[[fault]]
+patch = "tests/faults/divider_top_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/strength_from_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_before_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/band_overwrite.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_restart.patch"
+fails = "bench"
