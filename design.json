@@ -76,7 +76,7 @@
       "+test=workload",
       "+test=shift +shift_period_ns=2.5",
       "+test=resets",
-      "+test=bist",
+      "+test=bist +sram_fault=u_band_1,201,130",
       "+test=bist_fault +sram_fault=u_frame_store_2,1234,17",
       "+test=stall",
       "+test=tall",

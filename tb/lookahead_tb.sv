@@ -40,6 +40,9 @@ module lookahead_tb;
   localparam logic [3:0] BIST_STATUS = 4'b0011;
   localparam int STATUS_BITS = 145;
 
+  // March C- takes ten accesses to each of 2,048 words
+  localparam int BIST_ACCESSES = 10 * 2048;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -188,12 +191,12 @@ module lookahead_tb;
       "bist": limit_us = 250;
       "bist_fault": limit_us = 100;
       "stall": limit_us = 300;
-      "tall": limit_us = 250;
+      "tall": limit_us = 300;
       "edges": limit_us = 450;
       "flat": limit_us = 150;
       "sequences": limit_us = 150;
       "midwrite": limit_us = 200;
-      "saturate": limit_us = 120;
+      "saturate": limit_us = 250;
       default: limit_us = 100;
     endcase
     void'($value$plusargs("watchdog_us=%d", limit_us));
@@ -700,6 +703,15 @@ module lookahead_tb;
     end
   endtask
 
+  // bypass captures 0 and delays by one bit
+  task automatic expect_bypass(input string reset_name);
+    logic [STATUS_BITS-1:0] data_out;
+    tap_data(16, STATUS_BITS'(16'hB5C7), data_out);
+    if (data_out[15:0] !== {15'h35C7, 1'b0}) begin
+      fail($sformatf("after %s the data register shifts %04h, not the bypass register", reset_name, data_out[15:0]));
+    end
+  endtask
+
   // TAP reset with tck stopped in the middle of a scan
   task automatic tap_reset_check;
     logic [STATUS_BITS-1:0] data_out;
@@ -712,15 +724,16 @@ module lookahead_tb;
     repeat (3) tap_step(1'b0, 1'b1, unused);
     apply_resets(3'b100);
 
-    // bypass captures 0 and delays by one bit
     tap_step(1'b0, 1'b0, unused);
-    tap_data(16, STATUS_BITS'(16'hB5C7), data_out);
-    if (data_out[15:0] !== {15'h35C7, 1'b0}) begin
-      fail($sformatf("after trst_n the data register shifts %04h, not the bypass register", data_out[15:0]));
-    end
+    expect_bypass("trst_n");
     tap_instruction(BIST_CONTROL);
     tap_data(1, '0, data_out);
     if (data_out[0] !== 1'b0) fail("BIST start bit survived trst_n");
+
+    // and through tms alone
+    tap_instruction(BIST_STATUS);
+    tap_logic_reset();
+    expect_bypass("Test-Logic-Reset");
   endtask
 
   task automatic load_case(input string name);
@@ -855,6 +868,21 @@ module lookahead_tb;
     if (data[6] !== running) fail($sformatf("STATUS[6] is %b, expected %b", data[6], running));
   endtask
 
+  // STATUS[6] polled through the register port, against a bound of one access a cycle
+  task automatic bist_duration_check;
+    logic [31:0] data;
+    longint unsigned cycles;
+    forever begin
+      reg_read_word(STATUS, data);
+      cycles = cycle - bist_start_cycle;
+      if (data[6] !== 1'b1 || cycles > 40000) break;
+    end
+    $display("BIST idle after %0d cycles", cycles);
+    if (cycles < longint'(BIST_ACCESSES) || cycles > longint'(BIST_ACCESSES) + 1000) begin
+      fail($sformatf("BIST ran for %0d cycles, March C- needs %0d accesses", cycles, BIST_ACCESSES));
+    end
+  endtask
+
   task automatic expect_streams_stalled(input int count);
     cur_tvalid_force = 1'b1;
     repeat (count) begin
@@ -870,18 +898,22 @@ module lookahead_tb;
   task automatic bist_test;
     logic [STATUS_BITS-1:0] value;
     longint unsigned cycles;
+    int memory;
+    int address;
+    planted_fault(memory, address);
     tap_logic_reset();
     tap_instruction(BIST_STATUS);
     bist_status(value);
     if (value !== '0) fail($sformatf("BIST_STATUS %h before any run", value));
 
-    // a clean run
+    // a run that finds only the planted fault, if any
     bist_start(1'b1, 1'b0);
     expect_bist_running(1'b1);
     expect_streams_stalled(2000);
+    bist_duration_check();
     bist_wait(value, cycles);
     $display("BIST done after about %0d cycles", cycles);
-    bist_check(value, -1, 0);
+    bist_check(value, memory, address);
     expect_bist_running(1'b0);
 
     // start left at 1, then rst_n alone
@@ -903,26 +935,21 @@ module lookahead_tb;
     tap_idle(1);
     expect_bist_running(1'b1);
     bist_wait(value, cycles);
-    bist_check(value, -1, 0);
+    bist_check(value, memory, address);
     bist_start(1'b0, 1'b0);
     expect_bist_running(1'b0);
   endtask
 
-  // the memory models plant the fault named by +sram_fault
-  task automatic bist_fault_test;
-    logic [STATUS_BITS-1:0] value;
-    longint unsigned cycles;
+  // the memory models plant the fault named by +sram_fault, memory -1 without one
+  task automatic planted_fault(output int memory, output int address);
     string fault;
     string names [12] = '{"u_frame_store_0", "u_frame_store_1", "u_frame_store_2", "u_frame_store_3",
                           "u_accumulator_0", "u_accumulator_1", "u_accumulator_2", "u_accumulator_3",
                           "u_band_0", "u_band_1", "u_band_2", "u_current_row"};
-    int memory = -1;
-    int address = 0;
     int comma = -1;
-    if (!$value$plusargs("sram_fault=%s", fault)) begin
-      fail("bist_fault needs +sram_fault");
-      return;
-    end
+    memory = -1;
+    address = 0;
+    if (!$value$plusargs("sram_fault=%s", fault)) return;
     for (int i = 0; i < fault.len(); i++) begin
       if (fault[i] == ",") begin
         comma = i;
@@ -935,8 +962,17 @@ module lookahead_tb;
       end
     end
     address = fault.substr(comma + 1, fault.len() - 1).atoi();
+    if (memory < 0) fail($sformatf("no memory named in +sram_fault=%s", fault));
+  endtask
+
+  task automatic bist_fault_test;
+    logic [STATUS_BITS-1:0] value;
+    longint unsigned cycles;
+    int memory;
+    int address;
+    planted_fault(memory, address);
     if (memory < 0) begin
-      fail($sformatf("no memory named in +sram_fault=%s", fault));
+      fail("bist_fault needs +sram_fault");
       return;
     end
     tap_logic_reset();
@@ -944,6 +980,11 @@ module lookahead_tb;
     bist_wait(value, cycles);
     bist_check(value, memory, address);
     expect_bist_running(1'b0);
+
+    // Test-Logic-Reset through tms alone selects the bypass again
+    tap_instruction(BIST_STATUS);
+    tap_logic_reset();
+    expect_bypass("Test-Logic-Reset");
   endtask
 
   // scan shift bursts, the stagger rotating inside
@@ -965,9 +1006,30 @@ module lookahead_tb;
       scan_en = 1'b0;
       repeat (2) @(negedge clk);
     end
-    test_mode = 1'b0;
     $display("FIGURE shift_from_ns %0d", longint'(start_ns));
     $display("FIGURE shift_to_ns %0d", longint'($realtime));
+
+    // the clk reset is released after the second edge of a burst. Group 0 takes the first edge and
+    // then none until the fifth, so the synchronizer, which runs on group 0 and is not scanned,
+    // must still hold the streams when test_mode falls after the fourth edge.
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    cur_tvalid_force = 1'b1;
+    repeat (3) @(negedge clk);
+    scan_en = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    #(clk_low_ns / 2.0);
+    if (cur_tready !== 1'b0 || ref_tready !== 1'b0 || out_tvalid !== 1'b0) begin
+      fail($sformatf("clk domain left reset without a group 0 edge: cur_tready %b ref_tready %b out_tvalid %b",
+                     cur_tready, ref_tready, out_tvalid));
+    end
+    rst_n = 1'b0;
+    cur_tvalid_force = 1'b0;
+    apply_resets(3'b011);
     set_clock_period(func_period_ns);
     wait_cycles(4);
   endtask
@@ -1015,7 +1077,10 @@ module lookahead_tb;
         run_case("stall_boundary");
         run_case("stall_partial");
       end
-      "tall": run_case("tall");
+      "tall": begin
+        run_case("tall");
+        run_case("tall_reach");
+      end
       "edges": begin
         run_case("edges_odd");
         run_case("edges_wide");
@@ -1026,7 +1091,10 @@ module lookahead_tb;
         run_case("registers");
         run_case("midwrite");
       end
-      "saturate": run_case("saturate");
+      "saturate": begin
+        run_case("saturate");
+        run_case("contrast");
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);

@@ -462,6 +462,25 @@ def tall():
     return case
 
 
+def tall_reach():
+    """Upward motion of 16 rows, so that the best candidates read the oldest band row that a block row may use.
+    The previous frame stream runs ahead against the band limit at the end of every row."""
+    case = Case("tall_reach", 1717)
+    width, height = 16, 64
+    case.write(FRAME_SIZE, frame_size(width, height))
+    motions = [(2, -16), (-3, -16), (1, -16), (-2, -16)]
+    sequence(case, panning(case.rng, width, height, motions, noise=2))
+    case.drain()
+    width_blocks = width // 8
+    for store, (dx, dy) in zip(case.stores, motions):
+        inside = [index for index in range(2 * width_blocks, len(store))
+                  if 0 <= 8 * (index % width_blocks) + dx <= width - 8]
+        reaching = [index for index in inside
+                    if (store[index] >> 32) & 0x7F == dx & 0x7F and (store[index] >> 26) & 0x3F == dy & 0x3F]
+        case.require(len(reaching) == len(inside), "blocks below row 16 must take their motion at dy = -16")
+    return case
+
+
 def edges_odd():
     case = Case("edges_odd", 707)
     width, height = 36, 27
@@ -624,9 +643,45 @@ def saturate():
     return case
 
 
+def contrast():
+    """Two-level noise moving by six columns, so that the best candidate falls to lane 2 of the cost lanes
+    at four and at six lanes. Two neighbouring pixels of every half row of a block are mid-grey in the
+    current frame, which puts a pair of differences of 128 + 128 into each quad sum of the best SAD."""
+    case = Case("contrast", 1616)
+    width, height = 40, 32
+    case.write(FRAME_SIZE, frame_size(width, height))
+    case.write(STRENGTH, 0x30)
+    motions = [(6, 2), (-6, 1), (6, -2), (-6, -1), (6, 3)]
+    margin = 40
+    world = case.rng.choice(np.array([0, 255], dtype=np.uint8), size=(height + 2 * margin, width + 2 * margin))
+    x, y = margin, margin
+    previous = crop(world, x, y, width, height)
+    for dx, dy in motions:
+        x += dx
+        y += dy
+        picture = crop(world, x, y, width, height)
+        current = picture.copy()
+        for by in range(height // 8):
+            for bx in range(width // 8):
+                column = 8 * bx + (0 if (bx + by) % 2 == 0 else 4)
+                rows = slice(8 * by, 8 * by + 8)
+                current[rows, column:column + 2] = np.where(picture[rows, column:column + 2] < 128, 128, 127)
+        case.frame(current, previous)
+        previous = picture
+    case.drain()
+
+    # every block whose motion is a valid candidate keeps it, with the grey pixels as its whole cost
+    for store, (dx, dy) in zip(case.stores, motions):
+        matched = [word for word in store if (word >> 32) & 0x7F == dx & 0x7F and (word >> 26) & 0x3F == dy & 0x3F]
+        case.require(len(matched) == (width // 8 - 1) * (height // 8 - 1), "every inner block must keep the motion")
+        case.require(all(word & 0x1FFF == 1024 and (word >> 13) & 0x1FFF > 2048 for word in matched),
+                     "the grey pixels must set the inter cost, well below the intra cost")
+    return case
+
+
 def main():
-    builders = [workload, resets, reset_midpass, stall_boundary, stall_partial, tall, edges_odd, edges_wide,
-                flat, sequences, registers, midwrite, saturate]
+    builders = [workload, resets, reset_midpass, stall_boundary, stall_partial, tall, tall_reach, edges_odd, edges_wide,
+                flat, sequences, registers, midwrite, saturate, contrast]
     if CASES.exists():
         shutil.rmtree(CASES)
     small = [small_pair("scan_recover", 1414), small_pair("bist_recover", 1515)]
