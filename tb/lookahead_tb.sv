@@ -190,13 +190,13 @@ module lookahead_tb;
       "resets": limit_us = 400;
       "bist": limit_us = 250;
       "bist_fault": limit_us = 100;
-      "stall": limit_us = 300;
+      "stall": limit_us = 1300;
       "tall": limit_us = 300;
       "edges": limit_us = 450;
       "flat": limit_us = 150;
       "sequences": limit_us = 150;
       "midwrite": limit_us = 200;
-      "saturate": limit_us = 250;
+      "saturate": limit_us = 450;
       default: limit_us = 100;
     endcase
     void'($value$plusargs("watchdog_us=%d", limit_us));
@@ -1076,6 +1076,7 @@ module lookahead_tb;
       "stall": begin
         run_case("stall_boundary");
         run_case("stall_partial");
+        run_case("stall_sweep");
       end
       "tall": begin
         run_case("tall");

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench cases under tests/cases from the reference model."""
 
+import contextlib
 import pathlib
 import shutil
 import sys
@@ -10,6 +11,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
+import lookahead_model  # noqa: E402
 from lookahead_model import (CAPABILITY, CONTROL, FRAME_SIZE, FRAME_SIZE_RESET, PERF_BLOCK,  # noqa: E402
                              PERF_PROPAGATE, REFRESH, STATUS, STRENGTH, LookaheadModel)
 
@@ -60,6 +62,9 @@ STALL_DEPTH = 64
 
 STATUS_IDLE_MASK = 0x15F
 BLOCK_CYCLES = 600
+
+# the search limit of 2,400 lane-cycles a block at six lanes
+SEARCH_BLOCK_CYCLES = 400
 
 
 def clamp(value, low, high):
@@ -444,6 +449,35 @@ def stall_partial():
     return case
 
 
+def stall_sweep():
+    """An output stall after each count of taken beats over two accumulator words, held until the next frame's
+    search could have finished. Wherever the output's read-ahead puts its read position, one of them stops it
+    at a word boundary."""
+    case = Case("stall_sweep", 1818)
+    width, height = 48, 32
+    blocks = (width // 8) * (height // 8)
+    case.write(FRAME_SIZE, frame_size(width, height))
+    case.write(STRENGTH, 0x40)
+    counts = range(16)
+    motions = [(int(case.rng.integers(-7, 8)), int(case.rng.integers(-5, 6))) for _ in range(len(counts) + 3)]
+    frames = panning(case.rng, width, height, motions)
+
+    # each frame is queued before the output that its search must wait for
+    for index in range(1, len(frames)):
+        taken = len(case.expected)
+        case.frame(frames[index], frames[index - 1])
+        case.op(OP_WAIT_OUTPUT, 0, taken, 6 * BLOCK_CYCLES * blocks + 20000)
+    case.drain()
+    case.require(len(case.output_frames) == len(counts) + 3 and blocks == 24, "frames of 24 blocks")
+    for frame in range(len(counts)):
+        case.require(sum(offset != 0 for offset in case.offsets(frame)) >= blocks - 4,
+                     "almost every block must carry an offset")
+
+    for frame, count in enumerate(counts):
+        case.stall(frame * blocks + count, (blocks + 4) * SEARCH_BLOCK_CYCLES)
+    return case
+
+
 def tall():
     case = Case("tall", 606)
     width, height = 16, 120
@@ -625,6 +659,26 @@ def midwrite():
     return case
 
 
+@contextlib.contextmanager
+def sixteen_bit_amounts():
+    """The model with every propagation amount wrapped to 16 bits, as a divider that lost its top bit gives."""
+    exact = lookahead_model.propagate_amount
+    lookahead_model.propagate_amount = lambda intra, inter, propagate: exact(intra, inter, propagate) & 0xFFFF
+    try:
+        yield
+    finally:
+        lookahead_model.propagate_amount = exact
+
+
+def streamed(frames, size):
+    model = LookaheadModel()
+    model.write_register(FRAME_SIZE, size)
+    words = []
+    for index in range(1, len(frames)):
+        words.extend(model.frame(frames[index], frames[index - 1]))
+    return words + model.end_of_sequence()
+
+
 def saturate():
     case = Case("saturate", 1313)
     width, height = 32, 32
@@ -634,12 +688,49 @@ def saturate():
     sequence(case, [picture] * 5)
     case.drain()
 
-    # block 0 of the oldest frame takes a 17-bit amount from a saturated source
+    # block 0 of the oldest frame saturates
     intra = (case.stores[0][0] >> 13) & 0x1FFF
     lg = LookaheadModel.lg
     saturated = -((0x20 * (lg(intra + 65535) - lg(intra))) >> 4)
     case.require(case.offsets(0)[0] == saturated, "block 0 of the first frame must saturate")
     case.require(intra >= 2731, "the tile must give a large intra cost")
+
+    # A bright tile on black moves by one block a frame and then splits into 18 copies, which all match its last
+    # place and saturate that block in the first pass. As a source of the second pass it carries an amount of
+    # 17 bits, and so does the block that it reaches in the third. The static tile above cannot show this,
+    # because its 17-bit amount lands on block 0, which the other blocks saturate anyway.
+    width, height = 48, 40
+    size = frame_size(width, height)
+    case.write(FRAME_SIZE, size)
+
+    # the black last row and column leave every predictor of a tile at 0 and every black block at an intra cost of 1
+    tile = np.zeros((8, 8), dtype=np.uint8)
+    tile[:7, :7] = 255
+
+    def scene(places):
+        picture = np.zeros((height, width), dtype=np.uint8)
+        for bx, by in places:
+            picture[8 * by:8 * by + 8, 8 * bx:8 * bx + 8] = tile
+        return picture
+
+    path = [(0, 2), (1, 2), (2, 2), (3, 2)]
+    copies = [(bx, by) for by in range(1, 4) for bx in range(width // 8)]
+    frames = [scene([place]) for place in path] + [scene(copies)]
+    first = len(case.output_frames)
+    sequence(case, frames)
+    case.drain()
+
+    exact = streamed(frames, size)
+    with sixteen_bit_amounts():
+        wrapped = streamed(frames, size)
+    case.require(exact == case.output_frames[first:], "the replay must match the case")
+    case.require(exact[0] != wrapped[0], "a 16-bit amount must change the oldest frame of the first chain")
+
+    # an intra cost well above 4,096 puts the amount far beyond 16 bits
+    bx, by = path[-1]
+    source = case.stores[-2][by * (width // 8) + bx]
+    case.require((source >> 13) & 0x1FFF > 6000 and source & 0x1FFF == 0,
+                 "the saturated source must have a large intra cost and no inter cost")
     return case
 
 
@@ -680,8 +771,8 @@ def contrast():
 
 
 def main():
-    builders = [workload, resets, reset_midpass, stall_boundary, stall_partial, tall, tall_reach, edges_odd, edges_wide,
-                flat, sequences, registers, midwrite, saturate, contrast]
+    builders = [workload, resets, reset_midpass, stall_boundary, stall_partial, stall_sweep, tall, tall_reach,
+                edges_odd, edges_wide, flat, sequences, registers, midwrite, saturate, contrast]
     if CASES.exists():
         shutil.rmtree(CASES)
     small = [small_pair("scan_recover", 1414), small_pair("bist_recover", 1515)]
