@@ -1,11 +1,16 @@
-include = "signoff/lookahead.limits.toml"
+include = ["signoff/lookahead.limits.toml", "signoff/bumps.toml", "signoff/power_$workload.toml"]
+name = "lookahead-$workload"
 design = "design.json"
 patience = 3
 
+[vars]
+final = "build/final"
+workload = "func"
+
 [files]
 synth = "build/synth/lookahead.v"
-def = "build/final/lookahead.def"
-gds = "build/final/lookahead.gds"
+def = "$final/lookahead.def"
+gds = "$final/lookahead.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,5 @@
+# functional workload: full search on high-motion frames
+[power]
+mode = "func"
+corner = "SS"
+workload = "test=workload"
