@@ -12,7 +12,7 @@ FLOW_SDC := constraints/flow.sdc
 SDC_FILES := constraints/clocks.sdc constraints/ports.sdc $(FLOW_SDC)
 SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan pdn place check-floorplan equivalence ci-flow ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -20,7 +20,17 @@ synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/$(TOP).gds
+views: $(BUILD)/views/stamp.done
+layout: final
 ci-flow: place check-floorplan equivalence
+
+define newline
+
+
+endef
 
 # content stamps
 # A stage's stamp holds the SHA-256 of its inputs and the words of its command, and is rewritten only
@@ -63,13 +73,82 @@ $(BUILD)/pdn/stamp: $(BUILD)/floorplan/floorplan.odb flow/pdn.tcl $(SETUP) $(SDC
 $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/stamp
 	$(call logged,$(call layout,pdn,INPUT_DB=$(BUILD)/floorplan/floorplan.odb),$(BUILD)/pdn/pdn.log)
 
-$(BUILD)/place/stamp: $(BUILD)/pdn/pdn.odb flow/place.tcl $(SETUP) $(SDC_FILES) FORCE
+$(BUILD)/place/stamp: $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan.tcl $(SETUP) $(SDC_FILES) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/stamp
 	$(call logged,$(call layout,place,INPUT_DB=$(BUILD)/pdn/pdn.odb),$(BUILD)/place/place.log)
 	@cat $(BUILD)/place/reports/timing.txt $(BUILD)/place/reports/regions.txt
 	@head -1 $(BUILD)/place/reports/clock_trial.txt
+
+$(BUILD)/place/scan_chains.tsv $(BUILD)/place/$(TOP).v: $(BUILD)/place/place.odb ;
+
+# clock tree and its repair, at the slow and fast corners
+# The insertion delay and skew over every clk sink are reported in the functional and shift modes.
+clock_report = env INPUT_DB=$(1) MODE=$(2) MODE_SDC=constraints/$(2).sdc REPORT=$(3) STAGE_DIR=$(dir $(3)) $(4) \
+	$(PNR_RUN) flow/clock_report.tcl
+
+$(BUILD)/cts/stamp: $(BUILD)/place/place.odb flow/cts.tcl flow/clock_report.tcl $(SETUP) $(SDC_FILES) constraints/func.sdc constraints/shift.sdc FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/stamp
+	$(call logged,$(call layout,cts,INPUT_DB=$(BUILD)/place/place.odb CORNERS="slow fast"),$(BUILD)/cts/cts.log)
+	$(call logged,$(call clock_report,$@,func,$(BUILD)/cts/reports/clock_func.txt),$(BUILD)/cts/clock_func.log)
+	$(call logged,$(call clock_report,$@,shift,$(BUILD)/cts/reports/clock_shift.txt),$(BUILD)/cts/clock_shift.log)
+	@cat $(BUILD)/cts/reports/timing.txt $(BUILD)/cts/reports/clock_func.txt $(BUILD)/cts/reports/clock_shift.txt
+
+# global and detailed routing, fill
+$(BUILD)/route/stamp: $(BUILD)/cts/cts.odb flow/route.tcl $(SETUP) $(SDC_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/route/route.odb: $(BUILD)/route/stamp
+	$(call logged,$(call layout,route,INPUT_DB=$(BUILD)/cts/cts.odb CORNERS="slow fast"),$(BUILD)/route/route.log)
+	@grep -h . $(BUILD)/route/reports/timing_global_route.txt $(BUILD)/route/reports/timing_repaired.txt
+	@grep -E 'Total wire|[Vv]iolations|overflow' $(BUILD)/route/route.log | tail -4
+
+# final layout, netlist and parasitics, timing of every mode at both corners, the merged GDS and a picture
+MODES := func bist capture shift
+KIT_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	fakeram7_2048x39.lef fakeram7_256x256.lef fakeram_256x128.lef)
+final_timing = env INPUT_DB=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/$(TOP).spef MODE=$(1) MODE_SDC=constraints/$(1).sdc \
+	CORNERS=$(2) REPORT=$(BUILD)/final/reports/timing_$(1)_$(2).txt STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final_timing.tcl
+
+$(BUILD)/final/stamp: $(BUILD)/route/route.odb flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl flow/merge_gds.py \
+		flow/layout_image.tcl $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp
+	$(call logged,$(call layout,final,INPUT_DB=$(BUILD)/route/route.odb),$(BUILD)/final/final.log)
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call logged,$(call final_timing,$(mode),$(corner)),$(BUILD)/final/timing_$(mode)_$(corner).log)$(newline)))
+	$(foreach mode,func shift,$(call logged,$(call clock_report,$(BUILD)/final/final.odb,$(mode),$(BUILD)/final/reports/clock_$(mode).txt,SPEF=$(BUILD)/final/$(TOP).spef),$(BUILD)/final/clock_$(mode).log)$(newline))
+	$(call logged,env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/layout.png \
+		openroad -no_splash -exit flow/layout_image.tcl,$(BUILD)/final/layout_image.log)
+	$(call logged,klayout -zz -r flow/merge_gds.py -rd design=$(abspath $(BUILD)/final/$(TOP).def) \
+		-rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+		-rd top=$(TOP) -rd empty='fakeram.*' -rd out=$(abspath $@),$(BUILD)/final/merge_gds.log)
+	@cat $(BUILD)/final/reports/cells.txt $(foreach mode,$(MODES),$(foreach corner,slow fast,$(BUILD)/final/reports/timing_$(mode)_$(corner).txt)) \
+		$(BUILD)/final/reports/clock_func.txt $(BUILD)/final/reports/clock_shift.txt
+
+# hand-off views: abstract, timing model and parasitics of each corner, constraints of each mode, netlist, GDS
+# and the scan chain map
+VIEWS_DIR := $(BUILD)/views
+
+$(VIEWS_DIR)/stamp: $(BUILD)/final/$(TOP).gds $(BUILD)/place/scan_chains.tsv flow/views.tcl flow/views_sdc.tcl $(SETUP) \
+		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(VIEWS_DIR)/stamp.done: $(VIEWS_DIR)/stamp
+	@rm -rf $(VIEWS_DIR)/files && mkdir -p $(VIEWS_DIR)/files
+	$(foreach corner,slow fast,$(call logged,env INPUT_DB=$(BUILD)/final/final.odb CORNERS=$(corner) VIEWS_DIR=$(VIEWS_DIR)/files \
+		DESIGN_TOP=$(TOP) STAGE_DIR=$(VIEWS_DIR) $(PNR_RUN) flow/views.tcl,$(VIEWS_DIR)/views_$(corner).log)$(newline))
+	$(foreach mode,$(MODES),$(call logged,env INPUT_DB=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/$(TOP).spef MODE=$(mode) \
+		MODE_SDC=constraints/$(mode).sdc VIEWS_DIR=$(VIEWS_DIR)/files DESIGN_TOP=$(TOP) STAGE_DIR=$(VIEWS_DIR) \
+		$(PNR_RUN) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$(mode).log)$(newline))
+	@cp $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).gds $(VIEWS_DIR)/files/
+	@cp $(BUILD)/place/scan_chains.tsv $(VIEWS_DIR)/files/$(TOP)_scan_chains.tsv
+	@ls $(VIEWS_DIR)/files
+	@touch $@
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/place.odb
@@ -104,8 +183,9 @@ equivalence: $(EQUIV_DIR)/passed
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place equivalence)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place cts route final views equivalence)
+include signoff/checks.mk

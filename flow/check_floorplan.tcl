@@ -181,6 +181,136 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $plain] == 0}] "$scan_flops scan flops, [llength $plain] plain flops left [lrange $plain 0 4]"
 verdict [expr {[llength $unenabled] == 0}] "[llength $unenabled] scan flops or clock gates off scan_en [lrange $unenabled 0 4]"
 
+# chains
+# Each chain is traced from its scan input through the SI pins, across the buffers and inverter pairs
+# that repair puts on the way, to its scan output. A flop's group is the stagger gate that its clock
+# comes from, through the tree, one functional gate and the register port's test clock multiplexer.
+proc next_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+        if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            lappend loads {*}[next_loads [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads $bterm
+        }
+    }
+    return $loads
+}
+proc clock_group {inst} {
+    set pin CLK
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^u_clock_control\.u_stagger_([0-9])\.} [$inst getName] -> group]} {
+            return $group
+        } elseif {[string match ICG* $master]} {
+            set pin CLK
+        } elseif {[string match u_clock_control.u_reg_clock_mux.* [$inst getName]]} {
+            set pin A1
+        } else {
+            set pin A
+        }
+    }
+    return ""
+}
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set flops $inst 0
+    }
+}
+set traced {}
+set faults {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm scan_in\[$chain\]]
+    set list {}
+    set net [$bterm getNet]
+    set end ""
+    while {$net ne "NULL" && [llength $list] <= [dict size $flops]} {
+        set loads [next_loads $net]
+        set inputs [lsearch -all -inline -regexp [lmap load $loads {
+            expr {[string match *BTerm* $load] ? "port [$load getName]" : "[$load getInst] [[$load getMTerm] getName]"}
+        }] { SI$|^port scan_out}]
+        if {[llength $inputs] != 1} {
+            lappend faults "chain $chain forks or stops after [llength $list] flops"
+            break
+        }
+        lassign [lindex $inputs 0] inst pin
+        if {$inst eq "port"} {
+            set end $pin
+            break
+        }
+        lappend list $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {[string map {\\ {}} $end] ne "scan_out\[$chain\]"} {
+        lappend faults "chain $chain ends at '$end'"
+    }
+    dict set traced $chain $list
+}
+set crossing {}
+set lengths {}
+dict for {chain list} $traced {
+    lappend lengths [llength $list]
+    foreach inst $list {
+        if {[dict exists $flops $inst]} {
+            dict incr flops $inst
+        }
+        if {[clock_group $inst] ne $chain / 4} {
+            lappend crossing "[$inst getName] in chain $chain"
+        }
+    }
+    foreach end [list [lindex $list 0] [lindex $list end]] {
+        if {$end ne "" && [string match *_sync.stage* [$end getName]]} {
+            lappend faults "chain $chain ends on synchronizer [$end getName]"
+        }
+    }
+}
+set missed [llength [lsearch -all -exact [dict values $flops] 0]]
+set repeated [llength [lsearch -all -regexp [dict values $flops] {^([2-9]|[1-9][0-9]+)$}]]
+verdict [expr {[llength $faults] == 0}] "16 chains from scan_in to scan_out, four per group [lrange $faults 0 2]"
+verdict [expr {$missed == 0 && $repeated == 0}] "[dict size $flops] scan flops, $missed on no chain, $repeated on several"
+verdict [expr {[llength $crossing] == 0}] "[llength $crossing] flops on a chain of another group [lrange $crossing 0 2]"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+verdict [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "chain lengths $shortest to $longest, within 5%"
+
+# chain map
+# The map that the scan tests read must list the traced chains, flop for flop.
+set map_file $::env(STAGE_DIR)/scan_chains.tsv
+set listed {}
+if {[file exists $map_file]} {
+    set file [open $map_file]
+    foreach line [split [read $file] \n] {
+        if {$line ne "" && ![string match #* $line]} {
+            lassign [split $line \t] chain group position name
+            dict lappend listed $chain $name
+        }
+    }
+    close $file
+}
+set differ 0
+dict for {chain list} $traced {
+    if {![dict exists $listed $chain] || [dict get $listed $chain] ne [lmap inst $list {string map {\\ {}} [$inst getName]}]} {
+        incr differ
+    }
+}
+verdict [expr {[dict size $listed] == 16 && $differ == 0}] "chain map [file tail $map_file] lists the traced chains, $differ differ"
+
 # SLVT share
 set cells 0
 set fast 0

@@ -69,7 +69,12 @@ set halo_y 1.08
 set band_width [width_of [lindex $bands 0]]
 set frame_width [width_of [lindex $frame_stores 0]]
 set accumulator_width [width_of [lindex $accumulators 0]]
-set macro_height [expr {max([height_of [lindex $frame_stores 0]], 2 * [height_of [lindex $bands 0]], 2 * [height_of [lindex $accumulators 0]])}]
+
+# Stacked memories stand four M4 tracks apart. The lowest pin of the upper one lies 48 nm from its
+# edge, and flush against the lower one's obstruction the router cannot reach it within spacing.
+set stack_gap 0.192
+set macro_height [expr {max([height_of [lindex $frame_stores 0]], 2 * [height_of [lindex $bands 0]] + $stack_gap, \
+    2 * [height_of [lindex $accumulators 0]] + $stack_gap)}]
 set west_bank [expr {2 * $band_width + $channel}]
 set east_bank [expr {4 * $frame_width + 2 * $accumulator_width + 3 * $channel}]
 set fixed_width [expr {$west_bank + $east_bank + 2 * $halo_x}]
@@ -139,14 +144,14 @@ proc place_memory {inst x y orientation} {
 }
 proc place_stack {upper lower x orientation} {
     place_memory $upper $x [expr {$::core_top - [height_of $upper]}] $orientation
-    place_memory $lower $x [expr {$::core_top - [height_of $upper] - [height_of $lower]}] $orientation
+    place_memory $lower $x [expr {$::core_top - [height_of $upper] - $::stack_gap - [height_of $lower]}] $orientation
 }
 
 set x $margin
 place_stack [lindex $bands 0] [lindex $bands 1] $x MY
 set x [expr {$x + $band_width + $channel}]
 set band_edge [place_memory [lindex $bands 2] $x [expr {$core_top - [height_of [lindex $bands 2]]}] MY]
-place_memory $current_row $x [expr {$core_top - [height_of [lindex $bands 2]] - [height_of $current_row]}] MY
+place_memory $current_row $x [expr {$core_top - [height_of [lindex $bands 2]] - $stack_gap - [height_of $current_row]}] MY
 set column_left [expr {$band_edge + $halo_x}]
 
 # The east bank is laid from the east edge inwards, so that its last column is flush with the core.

@@ -167,6 +167,10 @@ puts [format "placement: column %.1f%%, strip %.1f%% planned, target density %.2
     [expr {100 * [dict get $planned column]}] [expr {100 * [dict get $planned strip]}] $density]
 
 global_placement -timing_driven -density $density
+
+# scan groups, clocks and chains
+source flow/scan.tcl
+
 estimate_parasitics -placement
 repair_design
 
@@ -234,6 +238,23 @@ global_connect
 write_db $stage_dir/place.odb
 write_def $stage_dir/place.def
 write_verilog -remove_cells {TAPCELL*} $stage_dir/$::env(DESIGN_TOP).v
+
+# chain map
+# Names are written as in the netlist, without the escapes of the database.
+set map [open $stage_dir/scan_chains.tsv w]
+puts $map "# scan chains of $stage_dir/place.odb, written by flow/place.tcl"
+puts $map "# [join {chain group position instance cell {clock net}} \t]"
+set chain 0
+foreach list $scan_chains {
+    set position 0
+    foreach inst $list {
+        puts $map [join [list $chain [expr {$chain / $chains_per_group}] $position [string map {\\ {}} [$inst getName]] \
+            [[$inst getMaster] getName] [string map {\\ {}} [[[$inst findITerm CLK] getNet] getName]]] \t]
+        incr position
+    }
+    incr chain
+}
+close $map
 
 # trial clock tree
 # The tree is built on the placed design in memory and not kept. The insertion delay at the farthest

@@ -13,14 +13,25 @@ foreach memory $memories {
     read_lef $lef_dir/$memory.lef
 }
 
-# slow corner
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-    }
+# corners
+# Up to placement only the slow corner is read. From the clock tree on the fast corner joins it for
+# hold, and the memories' typical view serves both. The kit has two fast SIMPLE RVT libraries, and
+# the platform's older one is taken.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach memory $memories {
-    read_liberty $lib_dir/$memory.lib
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            read_liberty {*}$corner_option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+        }
+    }
+    foreach memory $memories {
+        read_liberty {*}$corner_option $lib_dir/$memory.lib
+    }
 }
 
 # cells kept out of repair
