@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working from the requirements and the plan alone.
 Each finding below is a failing case that they worked through the plan, with the fix that was taken and the test or run that covers it.
-A second reading of the plan raised the cases C1 to C5.
+A second reading of the plan raised the cases C1 to C5. Each of them is also planted as a deliberate bug in tests/faults, which the sign-off's fault check requires the bench to catch.
 Bench runs are named by their ``+test`` plusarg (see design.json).
 
 Ordinary operation
@@ -98,17 +98,17 @@ Budgets
      - high
      - Root buffer, stagger gate, 325 um of M5, functional gate and leaf buffer add up to 375 ps against the 350 ps insertion cap.
      - One functional gate level, a trunk on M6 and M7, LVT or SLVT clock cells, and a trial tree on the first placed netlist held to 320 ps.
-     - The trial tree of the placement stage (runs/).
+     - The clock tree stage and the project's insertion and skew script, in func and shift (runs 04 and 05).
    * - B2
      - high
      - The 1,696 memory inputs need about 55 ps of hold, which would take the whole hold-buffer share if the memory clock arrives late.
      - The memory clock pins hang on the register tree about 20 ps early, and HB delay cells are allowed for hold repair.
-     - Hold-buffer share on the first routed layout (not yet run).
+     - The project's hold-buffer share script on the routed layout (runs 04 and 05). The memory clock pins ended at the registers' mean arrival rather than 20 ps early, because early memory clocks cost the accumulator inputs about 40 ps of setup.
    * - B3
      - medium
      - At aspect 1.3 the column between the memory banks would hold most of the cells at 79% density.
      - Only the search logic goes in the column. Propagation, output, BIST and control go in the south strip, each region planned at 70% or less.
-     - Per-region placement density of the placement stage (runs/).
+     - Per-region placement density of the placement stage (run 03).
    * - B4
      - medium
      - The cell limit of 96,000 lets a netlist twice the planned size pass while the outline is sized for 7,700 um2.
@@ -131,24 +131,24 @@ Second reading
      - high
      - A saturated source (propagate 65,535, intra 4,000, inter 0) gives an amount of 69,535, which needs 17 quotient bits, one more than eight radix-4 steps give.
      - The divider resolves the top quotient bit when it loads, and 17 bits are carried through the bilinear split.
-     - ``+test=saturate``: a static texture that repeats every 8 pixels and saturates its reference block.
+     - ``+test=saturate``: a source saturated in the first pass passes a 17-bit amount in the second, and the planted fault ``divider_top_bit`` fails the bench.
    * - C2
      - medium
      - Strength reaches the output through the frame-start snapshot, so a write between frames can scale part of an older frame.
      - Strength is part of each frame's record, and the incoming record is held apart until the oldest frame has been streamed.
-     - ``+test=midwrite``: strength written while frames are in the window.
+     - ``+test=midwrite``: strength written while frames are in the window, and the planted fault ``strength_from_register``.
    * - C3
      - medium
      - Clearing an accumulator word with a block's search destroys values that a stalled output has not read, and clearing with the eighth block leaves a partial last word uncleared.
      - Each word is cleared with its first block, and that write waits until the output has read every block of the word.
-     - ``+test=stall``: a long ``out_tready`` stall with a block count that is not a multiple of 8.
+     - ``+test=stall``: long stalls swept over sixteen read positions, with block counts that are not a multiple of 8, and the planted fault ``clear_before_read``.
    * - C4
      - medium
      - At 640x480 the next frame's first reference rows land on band rows that the last block row still reads.
      - The intake takes no reference row of the next frame until the search has done its last band read.
-     - ``+test=tall``: a frame of 15 block rows followed by another frame.
+     - ``+test=tall``: a frame of 15 block rows followed by another frame, and the planted fault ``band_overwrite``.
    * - C5
      - medium
      - A BIST start left at 1 is seen again after a reset of ``clk`` alone, and BIST takes the memories under live traffic.
      - The start synchronizer is not reset by ``rst_n``, and after that reset a start is accepted only once the synchronized start has been seen at 0.
-     - ``+test=bist``: start left at 1, then ``rst_n`` alone, STATUS[6] stays 0.
+     - ``+test=bist``: start left at 1, then ``rst_n`` alone, STATUS[6] stays 0, and the planted fault ``bist_restart``.

@@ -399,3 +399,23 @@ Budgets
      - 2,400 lane-cycles a block (372 cycles at six lanes)
    * - Propagation throughput
      - 8 cycles a block a frame
+
+Scan groups and chains
+----------------------
+
+The flow orders the scan flops along a path that winds across the strip and up and down the column, and deals them into the four groups in runs of about 100, so that every group spans the die and the groups interleave.
+The register port flops stay in group 0, because in test mode their clock comes from group 0 through the test clock multiplexer.
+A functional clock gate whose flops fall in several groups is copied once for each group, with the copy's clock on that group's stagger gate.
+Each group is cut into four chains, and no chain begins or ends on the first stage of a synchronizer.
+The first full layout (run 04) has 11,035 scan flops in groups of 2,758 to 2,759 and chains of 689 to 690 flops.
+The group and chain map is a hand-off file of every build (``scan_chains.tsv`` in the views).
+
+RTL freeze
+----------
+
+The RTL is frozen as of the first full layout.
+A later change of the RTL needs a reason from a sign-off report, a review or a failing test, and is recorded in runs/.
+
+At the frozen RTL the routed cells and taps take 9,290 um2 (run 05), so 53% standard-cell utilization gives a core of 28,949 + 9,290 / 0.53 = 46,480 um2.
+At the present aspect of 1.28 that is a core of 243.9 x 190.6 um and a die of 248.2 x 194.9 um with the 2.16 um margin.
+The column between the banks would then be 42.6 um wide and planned at about 74% at placement, above the 70% that the floorplan allows itself, so the present layout keeps the larger core of 246.94 x 192.24 um at 50.2%.

@@ -9,4 +9,6 @@ foreach memory {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128} {
 read_def $::env(DEF_FILE)
 
 # picture of the routed block
-save_image -width 800 $::env(IMAGE)
+# The supply straps would cover the cells and signal wires, so they are left out.
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -19,11 +19,18 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offs
 
 # bump mesh
 # Bumps stand 50 um apart for each rail, VDD at (12.5 + 50 i, 12.5 + 50 j) from the core corner and VSS
-# 25 um further in both directions. Each M8 and M9 strap of a rail passes over that rail's bumps.
+# 25 um further in both directions. Each rail has two 2 um straps (the widest that M8 and M9 allow)
+# 3 um apart over its bumps on both layers, because a single strap of the thin M9 drops more than the
+# budget between two bumps. A third strap between them would break the 1 um spacing of wide metal.
 set bump_pitch 50.0
 set bump_offset 12.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $bump_pitch -offset $bump_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -offset $bump_offset -starts_with POWER
+set strap_shifts {-2.5 2.5}
+foreach {net rail_offset} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch / 2}]] {
+    foreach shift $strap_shifts {
+        add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $bump_pitch -offset [expr {$rail_offset + $shift}] -nets $net
+        add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $bump_pitch -offset [expr {$rail_offset + $shift}] -nets $net
+    }
+}
 
 # vias
 # The M6 to M7 and M8 to M9 cuts take a wider pitch than pdngen's own, which breaks the via spacing rules.
@@ -51,6 +58,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set bumps [open $stage_dir/bumps.txt w]
+puts $bumps [format "core %.2f %.2f %.2f %.2f" [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+puts $bumps [format "straps %s" $strap_shifts]
 foreach {net shift} {VDD 0.0 VSS 25.0} {
     for {set x [expr {[$core xMin] / double($dbu) + $bump_offset + $shift}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
         for {set y [expr {[$core yMin] / double($dbu) + $bump_offset + $shift}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {

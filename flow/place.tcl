@@ -171,6 +171,10 @@ global_placement -timing_driven -density $density
 # scan groups, clocks and chains
 source flow/scan.tcl
 
+# port buffers
+# Every port gets a buffer of its own next to its pin, so that the neighbors see one known load and
+# drive, and the wires across the memory banks are driven from a buffer rather than from logic.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
