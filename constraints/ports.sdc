@@ -70,9 +70,9 @@ if {$mode in {func bist flow}} {
         set_input_delay {*}$at_tck 0 [get_ports trst_n]
     }
 } else {
-    # The tester holds rst_n high through capture and shift, so its pin, which bypasses the
-    # synchronizer in test mode, never switches there.
-    set_case_analysis 1 [get_ports rst_n]
+    # The tester holds rst_n and reg_rst_n high through capture and shift, so their pins, which
+    # bypass the synchronizers in test mode, never switch there.
+    set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
     set_input_delay {*}$at_tck -max $tap_budget [get_ports trst_n]
     set_input_delay {*}$at_tck -min 0 [get_ports trst_n]
 }
