@@ -25,6 +25,6 @@ Causes and fixes:
 * The constant outputs (output word bits 31 to 27, read data bits 31 to 25) and unread inputs (write data bits 15 to 9 and 31 to 25) are fixed by the interface and are listed under ``[[allow]]`` with that reason.
 * The crossings are the ones the specification names: handshake levels and the BIST start and done through two-flop synchronizers, configuration, command, status and BIST results held stable and qualified by them, and the two asynchronous resets. Each is now listed with its scheme and reason.
 * The placement stage never buffered the ports. ``buffer_ports`` now runs after scan stitching.
-* The functional drop of 2.45% came with one 1.6 um strap of each rail on M8 and M9 and no memory power beyond Liberty's; the VSS feed points at the top bump row fell beyond the end of the strap. Each rail now has three 2 um straps (the layers' widest) side by side over its bumps, the feed points stay on the straps, and the specification's memory power is added (run 05).
+* The functional drop of 2.45% came with one 1.6 um strap of each rail on M8 and M9 and no memory power beyond Liberty's; the VSS feed points at the top bump row fell beyond the end of the strap. Each rail now has two 2 um straps (the layers' widest) 3 um apart over its bumps, the feed points stay on the straps, and the specification's memory power is added (run 05).
 
 Figures of the layout: 54,884 cells, 9,196 um2 of cells, utilization 50.0%, SLVT 11.2% of cells, hold buffers 1.76% of cell area, clk insertion 252 to 329 ps and skew 77.0 ps (project scripts), 16 chains of 689 to 690 flops, and 0 router violations.
