@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and 28 ps setup uncertainty, in the merged flow mode that times the functional, capture and shift paths together.
-Slack and area figures are from the placement stage's reports (build/place/reports), since no run has gone past placement yet.
+Runs 01 to 03 stop at placement and give the placement stage's figures; runs 04 and 05 give the sign-off's figures on the extracted layout, worst over the four modes and both corners.
 Memory timing rests on typical-only Liberty derated by 10%, so every figure that includes a memory arc is an estimate.
 
 .. list-table::
@@ -49,5 +49,26 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - not routed
      - 8,745
 
+   * - `04 <04-first-full-pass.rst>`_
+     - f6062b1
+     - GDS, whole sign-off
+     - 47,458
+     - +14.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 9,196
+   * - `05 <05-ports-and-grid.rst>`_
+     - 8e7a88a
+     - GDS, whole sign-off
+     - 47,488
+     - +8.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,222
+
 Cells are those of synthesis (gate count before scan and layout buffering).
-Hold is before any hold repair, which comes with the clock tree.
+Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
