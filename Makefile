@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -185,6 +185,13 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
+
+# whole sign-off of both workload variants, then the project's own scripts; outside CI
+.PHONY: signoff
+signoff: views
+	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D workload=shift --only power,ir --out $(BUILD)/signoff/$(TOP)-shift-drop
+	$(MAKE) checks
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place cts route final views equivalence)
