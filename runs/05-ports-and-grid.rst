@@ -41,3 +41,14 @@ Power and IR drop then ran alone for both workloads:
 Against run 04 the port buffers cost the clock tree: skew rose from 77.0 ps to 89.6 ps over 80 ps (earliest sink 235.9 ps, latest 325.5 ps), and setup slack fell from +14.7 ps to +8.0 ps.
 The project's scripts on this layout: utilization 50.2%, SLVT 10.4% of cells, hold buffers 2.0% of cell area, chain flush test, reset and BIST on the netlist all pass.
 The skew stands in signoff/pending.
+
+With the feed points on the straps, the whole sign-off ran again with --record (signoff-full4):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1253 s
+   PASS  faults       5 of 5 items passed, 64 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lookahead-func: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The shift variant has run only its power and IR drop checks, and the clock skew of the project's script stays open.
