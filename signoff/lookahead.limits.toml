@@ -95,3 +95,10 @@ max = 2400
 [[goal]]
 figure = "bench_propagate_cycles"
 max = 8
+
+# outline at 53% standard-cell utilization, from the frozen design's routed cells
+# The memories take 28,949 um2 and the routed cells with taps 9,290 um2, so the core is
+# 28,949 + 9,290 / 0.53 = 46,480 um2 (243.9 x 190.6 um at aspect 1.28), and the die adds 2.16 um a side.
+[[goal]]
+figure = "die_area_um2"
+max = 48400
