@@ -22,8 +22,7 @@ proc width_of {inst} { expr {[[$inst getMaster] getWidth] / double($::dbu)} }
 proc height_of {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
 
 # cell area by region
-set column_area 0.0
-set strip_area 0.0
+set region_area {search 0.0 free 0.0}
 set macro_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
@@ -36,29 +35,27 @@ foreach inst [$block getInsts] {
     if {[string match DFFHQN* [$master getName]]} {
         incr flops
     }
-    if {[in_column [$inst getName]]} {
-        set column_area [expr {$column_area + $area}]
-    } else {
-        set strip_area [expr {$strip_area + $area}]
-    }
+    dict set region_area [unit_region [$inst getName]] [expr {[dict get $region_area [unit_region [$inst getName]]] + $area}]
 }
+set netlist_area [tcl::mathop::+ {*}[dict values $region_area]]
 
 # area after layout
-# The scan flops replace the plain ones after this step. Timing-driven placement and its repair add
-# about 8%, and the clock tree, repair and taps about 15% in all by the end of routing. The outline is
-# sized for that final area at 53%, and grows where a region would otherwise be planned above 70% at
-# placement, because legalization from 65% has cost 130 ps on this kit.
+# The scan flops replace the plain ones after this step. Placement and its repair add about 8%, and
+# the routed cells with taps came to 1.11 times the scan netlist's cells in the run that froze the
+# RTL, so the core is sized for that final area at 53%.
 set utilization 0.53
 set placement_growth 1.08
-set growth 1.15
-set placement_limit 0.70
+set growth 1.11
 set scan_cell [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set plain_cell [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
 set scan_step [expr {([$scan_cell getWidth] - [$plain_cell getWidth]) * [$scan_cell getHeight] / double($dbu * $dbu)}]
-set scan_share [expr {1 + $flops * $scan_step / ($column_area + $strip_area)}]
-set placed_column [expr {$column_area * $scan_share * $placement_growth}]
-set placed_strip [expr {$strip_area * $scan_share * $placement_growth}]
-set final_area [expr {$growth * ($column_area + $strip_area) * $scan_share}]
+set scan_share [expr {1 + $flops * $scan_step / $netlist_area}]
+set placed {}
+dict for {region area} $region_area {
+    dict set placed $region [expr {$area * $scan_share * $placement_growth}]
+}
+set final_area [expr {$growth * $netlist_area * $scan_share}]
+set core_area [expr {$macro_area + $final_area / $utilization}]
 
 # widths across the core, west to east
 # Each pin channel is 4 um of routing between pin edges, with no rows, so pins escape there and climb
@@ -79,53 +76,51 @@ set west_bank [expr {2 * $band_width + $channel}]
 set east_bank [expr {4 * $frame_width + 2 * $accumulator_width + 3 * $channel}]
 set fixed_width [expr {$west_bank + $east_bank + 2 * $halo_x}]
 
-# column width and strip height
-# The current row memory is narrower than band 2 above it and stands against the west channel, so its
-# pins face a pocket that widens the lower half of the column. For a core area the column width is found
-# where the column and the strip come out equally dense, unless that makes the core wider than 1.3
-# times its height.
-set pocket [expr {([width_of [lindex $bands 2]] - [width_of $current_row]) * [height_of $current_row]}]
-proc size_regions {core_area} {
-    set low 5.0
-    set high 150.0
-    for {set step 0} {$step < 60} {incr step} {
-        set column_width [expr {($low + $high) / 2}]
-        set core_width [expr {$::fixed_width + $column_width}]
-        set strip_height [expr {$core_area / $core_width - $::macro_height - $::halo_y}]
-        set column_density [expr {$::placed_column / ($column_width * $::macro_height + $::pocket)}]
-        set strip_density [expr {$strip_height > 0 ? $::placed_strip / ($strip_height * $core_width) : 1e9}]
-        if {$column_density > $strip_density} {
-            set low $column_width
-        } else {
-            set high $column_width
-        }
-    }
-    # aspect at most 1.3, with room for the grid
-    if {$core_width * $core_width / $core_area > 1.295} {
-        set core_width [expr {sqrt(1.295 * $core_area)}]
-        set column_width [expr {$core_width - $::fixed_width}]
-        set strip_height [expr {$core_area / $core_width - $::macro_height - $::halo_y}]
-        set column_density [expr {$::placed_column / ($column_width * $::macro_height + $::pocket)}]
-        set strip_density [expr {$::placed_strip / ($strip_height * $core_width)}]
-    }
-    return [list $column_width $core_width $strip_height [expr {max($column_density, $strip_density)}]]
+# core height and width
+# The search logic takes the column between the banks down to the south edge, and the rest the pocket
+# beside the current row memory (narrower than band 2 above it) and the strip on either side of the
+# column's foot. The core area is fixed by the utilization, so a lower core gives a wider column and a
+# lower strip. Of the heights on the row and track grid (2.16 um) whose die aspect lies within 1.0 to
+# 1.3, the one with the lower of the two parts' planned densities at placement is taken.
+set grid 2.16
+set margin $grid
+set pocket_width [expr {[width_of [lindex $bands 2]] - [width_of $current_row]}]
+set pocket [expr {$pocket_width * [height_of $current_row]}]
+proc plan_regions {core_height} {
+    set core_width [expr {$::core_area / $core_height}]
+    set column_width [expr {$core_width - $::fixed_width}]
+    set strip_height [expr {$core_height - $::macro_height - $::halo_y}]
+    set search [expr {[dict get $::placed search] / ($column_width * $core_height)}]
+    set rest [expr {[dict get $::placed free] / \
+        ($::pocket + ($core_width - $column_width) * $strip_height)}]
+    set die_aspect [expr {($core_width + 2 * $::margin) / ($core_height + 2 * $::margin)}]
+    return [list $core_width $column_width $strip_height $search $rest $die_aspect]
 }
-set core_area [expr {$macro_area + $final_area / $utilization}]
-lassign [size_regions $core_area] column_width core_width strip_height placed_density
-while {$placed_density > $placement_limit} {
-    set core_area [expr {$core_area * 1.01}]
-    lassign [size_regions $core_area] column_width core_width strip_height placed_density
+set best ""
+for {set rows [expr {int(ceil(($macro_height + $halo_y + 5.0) / $grid))}]} {$rows * $grid <= $macro_height + 60.0} {incr rows} {
+    set core_height [expr {$rows * $grid}]
+    set plan [plan_regions $core_height]
+    set die_aspect [lindex $plan end]
+    if {$die_aspect < 1.0 || $die_aspect > 1.3} {
+        continue
+    }
+    set worst [expr {max([lindex $plan 3], [lindex $plan 4])}]
+    if {$best eq "" || $worst < [lindex $best 0]} {
+        set best [list $worst $core_height]
+    }
 }
+if {$best eq ""} {
+    error "floorplan: no core height on the grid gives a die aspect within 1.0 to 1.3"
+}
+set core_height [lindex $best 1]
+lassign [plan_regions $core_height] core_width column_width strip_height search_density rest_density
 
 # outline on the site grid
 # The core top is on both the row grid and the M4 track grid (2.16 um is eight rows and 45 tracks), so
 # macros that are flush with it keep their pins on track.
 set site_width 0.054
-set grid 2.16
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil(($macro_height + $halo_y + $strip_height) / $grid) * $grid}]
 set aspect [expr {$core_width / $core_height}]
-set margin $grid
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -173,6 +168,22 @@ foreach {east_member west_member} [lreverse $frame_stores] {
 set column_right [expr {[[[lindex $frame_stores 0] getBBox] xMin] / double($dbu) - $halo_x}]
 set column_width [expr {$column_right - $column_left}]
 
+# placement region
+# The search logic is held to the column and its foot in the strip, next to the band pins. The pocket
+# beside the current row memory stays free, and the current block and intra cost, which read that
+# memory, find it by their wires.
+set core_bottom $margin
+set region [odb::dbRegion_create $block search]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $column_left $core_bottom $column_right $core_top] {expr {round($value * $dbu)}}]
+set grouped 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [unit_region [$inst getName]] eq "search"} {
+        $region addInst $inst
+        incr grouped
+    }
+}
+
 # rows and taps
 # Row pieces under 14 um beside a macro would get no tap, so the channels keep none.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -212,16 +223,20 @@ place_pins -hor_layers M6 -ver_layers M5
 
 # plan
 set free_area [expr {$core_width * $core_height - $macro_area}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set report [open $stage_dir/floorplan.txt w]
-puts $report [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
+puts $report [format "core %.2f x %.2f um, aspect %.2f, die %.2f x %.2f um (%.0f um2, aspect %.2f)" $core_width $core_height $aspect \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 puts $report [format "macro area %.0f um2, free area %.0f um2" $macro_area $free_area]
-puts $report [format "netlist cells %.0f um2 (column %.0f, strip %.0f), %d flops to scan" [expr {$column_area + $strip_area}] $column_area $strip_area $flops]
+puts $report [format "netlist cells %.0f um2 (search %.0f, free %.0f), %d flops to scan" $netlist_area \
+    [dict get $region_area search] [dict get $region_area free] $flops]
 puts $report [format "planned final cells %.0f um2, utilization %.1f%%" $final_area [expr {100 * $final_area / $free_area}]]
-set strip_height [expr {[[[lindex $bands 1] getBBox] yMin] / double($dbu) - $halo_y - $margin}]
-puts $report [format "column %.2f um wide (x %.2f to %.2f) and a pocket of %.0f um2, %.0f um2 at placement, %.1f%%" \
-    $column_width $column_left $column_right $pocket $placed_column [expr {100 * $placed_column / ($column_width * $macro_height + $pocket)}]]
-puts $report [format "strip %.2f um high, %.0f um2 at placement, %.1f%%" \
-    $strip_height $placed_strip [expr {100 * $placed_strip / ($strip_height * $core_width)}]]
+puts $report [format "search region: column %.2f um wide (x %.2f to %.2f) down to the south edge, %d cells, %.0f um2 at placement, %.1f%%" \
+    $column_width $column_left $column_right $grouped [dict get $placed search] \
+    [expr {100 * [dict get $placed search] / ($column_width * $core_height)}]]
+puts $report [format "free rows: strip %.2f um high beside the column's foot and a pocket of %.0f um2, %.0f um2 at placement, %.1f%%" \
+    $strip_height $pocket [dict get $placed free] [expr {100 * $rest_density}]]
 close $report
 puts [read [open $stage_dir/floorplan.txt]]
 

@@ -28,8 +28,12 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set nets [lmap pin {D CLK QN} {[$inst findITerm $pin] getNet}]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt] $name]
+    if {$region ne "NULL"} {
+        $region addInst $scan
+    }
     foreach pin {D CLK QN} net $nets {
         [$scan findITerm $pin] connect $net
     }
@@ -113,22 +117,8 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
 }
 
 # global placement
-# The target density sits a little above the denser region's load, and no higher than 70% unless the
-# rows are fuller than that on average, so that each region fills to about its plan.
-proc region_load {} {
-    set block [ord::get_db_block]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    set loads {column 0.0 strip 0.0}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            continue
-        }
-        set region [expr {[in_column [$inst getName]] ? "column" : "strip"}]
-        dict set loads $region [expr {[dict get $loads $region] + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
-    }
-    return $loads
-}
+# The search and pocket regions hold their own units, and the free rows hold the rest. The target
+# density sits 3% above the fullest of these loads, so that each fills to about its plan.
 proc row_area {boxes} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -155,18 +145,35 @@ proc in_boxes {x y boxes} {
     }
     return 0
 }
-set boxes [region_boxes]
-set loads [region_load]
-set planned {}
-foreach region {column strip} {
-    dict set planned $region [expr {[dict get $loads $region] / [row_area [dict get $boxes $region]]}]
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}
 }
-set average [expr {([dict get $loads column] + [dict get $loads strip]) / [row_area [concat {*}[dict values $boxes]]]}]
-set density [expr {max($average + 0.03, min(0.70, [tcl::mathfunc::max {*}[dict values $planned]] + 0.05))}]
-puts [format "placement: column %.1f%%, strip %.1f%% planned, target density %.2f" \
-    [expr {100 * [dict get $planned column]}] [expr {100 * [dict get $planned strip]}] $density]
+set regions [placement_regions]
+set all_rows [row_area [list [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
+    [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] {expr {$value / double($dbu)}}]]]
+set free_rows $all_rows
+set free_load 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getRegion] eq "NULL"} {
+        set free_load [expr {$free_load + [cell_area $inst]}]
+    }
+}
+set planned {}
+dict for {name boxes} $regions {
+    set load 0.0
+    foreach inst [[$block findRegion $name] getRegionInsts] {
+        set load [expr {$load + [cell_area $inst]}]
+    }
+    set rows [row_area $boxes]
+    set free_rows [expr {$free_rows - $rows}]
+    dict set planned $name [expr {$load / $rows}]
+}
+dict set planned free [expr {$free_load / $free_rows}]
+set density [expr {[tcl::mathfunc::max {*}[dict values $planned]] + 0.03}]
+puts "placement: [join [lmap {name value} $planned {format {%s %.1f%%} $name [expr {100 * $value}]}] {, }] planned, target density [format %.2f $density]"
 
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density -keep_resize_below_overflow 0
 
 # scan groups, clocks and chains
 source flow/scan.tcl
@@ -181,9 +188,11 @@ repair_design
 # setup repair
 # Placed timing is judged after repair, because the long wires to the memory banks are only
 # buffered and sized here.
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+join_regions
 detailed_placement
 check_placement
 
@@ -210,30 +219,36 @@ report_design_area >> $reports/timing.txt
 run_hook place_reports
 
 # density by region
+# Each region's boxes, with the cells that stand in them and the members that stand outside.
 set report [open $reports/regions.txt w]
-set boxes [region_boxes]
-foreach part {column strip} {
+dict for {name boxes} [placement_regions] {
+    set region [$block findRegion $name]
     set area 0.0
-    set misplaced 0
+    set outside 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[[$inst getMaster] isBlock]} {
             continue
         }
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {[in_boxes $x $y [dict get $boxes $part]]} {
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-            set name [$inst getName]
-            if {[string first . $name] > 0 && [in_column $name] != ($part eq "column")} {
-                incr misplaced
-            }
+        set inside [in_boxes [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $boxes]
+        if {$inside} {
+            set area [expr {$area + [cell_area $inst]}]
+        } elseif {[$inst getRegion] ne "NULL" && [[$inst getRegion] getName] eq $name} {
+            incr outside
         }
     }
-    puts $report [format "%s: %.0f um2 of cells on %.0f um2 of rows, density %.1f%%, %d named cells of the other region" \
-        $part $area [row_area [dict get $boxes $part]] [expr {100 * $area / [row_area [dict get $boxes $part]]}] $misplaced]
+    puts $report [format "%s: %.0f um2 of cells on %.0f um2 of rows, density %.1f%%, %d members outside" \
+        $name $area [row_area $boxes] [expr {100 * $area / [row_area $boxes]}] $outside]
 }
+set free_area 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getRegion] eq "NULL"} {
+        set free_area [expr {$free_area + [cell_area $inst]}]
+    }
+}
+puts $report [format "free cells %.0f um2; all cells %.0f um2 on %.0f um2 of rows, density %.1f%%" $free_area \
+    [tcl::mathop::+ {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 0 : [cell_area $inst]}}]] $all_rows \
+    [expr {100 * [tcl::mathop::+ {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 0 : [cell_area $inst]}}]] / $all_rows}]]
 close $report
 
 # supplies of the new cells
@@ -247,6 +262,12 @@ write_verilog -remove_cells {TAPCELL*} $stage_dir/$::env(DESIGN_TOP).v
 # Names are written as in the netlist, without the escapes of the database.
 set map [open $stage_dir/scan_chains.tsv w]
 puts $map "# scan chains of $stage_dir/place.odb, written by flow/place.tcl"
+set chain 0
+foreach list $scan_chains {
+    puts $map [format "# chain %d: group %d, scan_in\[%d\] to scan_out\[%d\], %d flops" $chain [expr {$chain / $chains_per_group}] \
+        $chain $chain [llength $list]]
+    incr chain
+}
 puts $map "# [join {chain group position instance cell {clock net}} \t]"
 set chain 0
 foreach list $scan_chains {
