@@ -35,7 +35,7 @@ set utilization [expr {100 * $cell_area / (($core_right - $core_left) * ($core_t
 verdict [expr {$utilization <= 53.0}] [format "placed utilization %.1f%% at most 53%%" $utilization]
 set plan [read [open $::env(FLOORPLAN_REPORT)]]
 regexp {utilization ([0-9.]+)%} $plan -> planned
-verdict [expr {$planned >= 50.0 && $planned <= 53.5}] [format "planned final utilization %.1f%% near 53%%" $planned]
+verdict [expr {abs($planned - 53.0) <= 1.5}] [format "planned final utilization %.1f%% within 1.5 points of 53%%" $planned]
 
 # memories
 set frame_stores [instances_of fakeram7_2048x39]

@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
 foreach gate [get_cells u_clock_control.u_stagger_*.u_cell] {
     [$block findInst [get_full_name $gate]] swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 }
-join_regions
 detailed_placement
 
 # tree
@@ -208,7 +207,6 @@ dict for {memory entry} $hung {
         $inst setDoNotTouch 1
     }
 }
-join_regions
 detailed_placement
 estimate_parasitics -placement
 
@@ -231,7 +229,6 @@ repair_timing -hold -hold_margin 5
 repair_design
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-join_regions
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -269,7 +266,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $kept hold cells for the test modes"
-join_regions
 detailed_placement
 check_placement
 

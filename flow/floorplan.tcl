@@ -168,22 +168,6 @@ foreach {east_member west_member} [lreverse $frame_stores] {
 set column_right [expr {[[[lindex $frame_stores 0] getBBox] xMin] / double($dbu) - $halo_x}]
 set column_width [expr {$column_right - $column_left}]
 
-# placement region
-# The search logic is held to the column and its foot in the strip, next to the band pins. The pocket
-# beside the current row memory stays free, and the current block and intra cost, which read that
-# memory, find it by their wires.
-set core_bottom $margin
-set region [odb::dbRegion_create $block search]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value [list $column_left $core_bottom $column_right $core_top] {expr {round($value * $dbu)}}]
-set grouped 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [unit_region [$inst getName]] eq "search"} {
-        $region addInst $inst
-        incr grouped
-    }
-}
-
 # rows and taps
 # Row pieces under 14 um beside a macro would get no tap, so the channels keep none.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -232,10 +216,10 @@ puts $report [format "macro area %.0f um2, free area %.0f um2" $macro_area $free
 puts $report [format "netlist cells %.0f um2 (search %.0f, free %.0f), %d flops to scan" $netlist_area \
     [dict get $region_area search] [dict get $region_area free] $flops]
 puts $report [format "planned final cells %.0f um2, utilization %.1f%%" $final_area [expr {100 * $final_area / $free_area}]]
-puts $report [format "search region: column %.2f um wide (x %.2f to %.2f) down to the south edge, %d cells, %.0f um2 at placement, %.1f%%" \
-    $column_width $column_left $column_right $grouped [dict get $placed search] \
+puts $report [format "search logic: column %.2f um wide (x %.2f to %.2f) down to the south edge, %.0f um2 at placement, %.1f%%" \
+    $column_width $column_left $column_right [dict get $placed search] \
     [expr {100 * [dict get $placed search] / ($column_width * $core_height)}]]
-puts $report [format "free rows: strip %.2f um high beside the column's foot and a pocket of %.0f um2, %.0f um2 at placement, %.1f%%" \
+puts $report [format "other logic: strip %.2f um high beside the column's foot and a pocket of %.0f um2, %.0f um2 at placement, %.1f%%" \
     $strip_height $pocket [dict get $placed free] [expr {100 * $rest_density}]]
 close $report
 puts [read [open $stage_dir/floorplan.txt]]

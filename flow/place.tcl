@@ -28,12 +28,8 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     set nets [lmap pin {D CLK QN} {[$inst findITerm $pin] getNet}]
-    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt] $name]
-    if {$region ne "NULL"} {
-        $region addInst $scan
-    }
     foreach pin {D CLK QN} net $nets {
         [$scan findITerm $pin] connect $net
     }
@@ -117,8 +113,8 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
 }
 
 # global placement
-# The search and pocket regions hold their own units, and the free rows hold the rest. The target
-# density sits 3% above the fullest of these loads, so that each fills to about its plan.
+# The target density sits 3% above the rows' average load, so that the cells spread over the column,
+# the pocket and the strip alike.
 proc row_area {boxes} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -128,52 +124,31 @@ proc row_area {boxes} {
         foreach row [$block getRows] {
             set rect [$row getBBox]
             set width [expr {min([$rect xMax] / $dbu, $x1) - max([$rect xMin] / $dbu, $x0)}]
-            set inside [expr {[$rect yMin] / $dbu >= $y0 - 0.01 && [$rect yMax] / $dbu <= $y1 + 0.01}]
-            if {$width > 0 && $inside} {
-                set area [expr {$area + $width * [$rect dy] / $dbu}]
+            set height [expr {min([$rect yMax] / $dbu, $y1) - max([$rect yMin] / $dbu, $y0)}]
+            if {$width > 0 && $height > 0} {
+                set area [expr {$area + $width * $height}]
             }
         }
     }
     return $area
 }
-proc in_boxes {x y boxes} {
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
 proc cell_area {inst} {
     set master [$inst getMaster]
     expr {[$master getWidth] * [$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron]) ** 2}
 }
-set regions [placement_regions]
-set all_rows [row_area [list [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
-    [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]] {expr {$value / double($dbu)}}]]]
-set free_rows $all_rows
-set free_load 0.0
+set core [lmap value [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] [[$block getCoreArea] xMax] \
+    [[$block getCoreArea] yMax]] {expr {$value / double($dbu)}}]
+set cell_load 0.0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getRegion] eq "NULL"} {
-        set free_load [expr {$free_load + [cell_area $inst]}]
+    if {![[$inst getMaster] isBlock]} {
+        set cell_load [expr {$cell_load + [cell_area $inst]}]
     }
 }
-set planned {}
-dict for {name boxes} $regions {
-    set load 0.0
-    foreach inst [[$block findRegion $name] getRegionInsts] {
-        set load [expr {$load + [cell_area $inst]}]
-    }
-    set rows [row_area $boxes]
-    set free_rows [expr {$free_rows - $rows}]
-    dict set planned $name [expr {$load / $rows}]
-}
-dict set planned free [expr {$free_load / $free_rows}]
-set density [expr {[tcl::mathfunc::max {*}[dict values $planned]] + 0.03}]
-puts "placement: [join [lmap {name value} $planned {format {%s %.1f%%} $name [expr {100 * $value}]}] {, }] planned, target density [format %.2f $density]"
+set average [expr {$cell_load / [row_area [list $core]]}]
+set density [expr {$average + 0.03}]
+puts [format "placement: rows %.1f%% full on average, target density %.2f" [expr {100 * $average}] $density]
 
-global_placement -timing_driven -density $density -keep_resize_below_overflow 0
+global_placement -timing_driven -density $density
 
 # scan groups, clocks and chains
 source flow/scan.tcl
@@ -188,11 +163,9 @@ repair_design
 # setup repair
 # Placed timing is judged after repair, because the long wires to the memory banks are only
 # buffered and sized here.
-join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-join_regions
 detailed_placement
 check_placement
 
@@ -218,37 +191,52 @@ report_tns -min -digits 1 >> $reports/timing.txt
 report_design_area >> $reports/timing.txt
 run_hook place_reports
 
-# density by region
-# Each region's boxes, with the cells that stand in them and the members that stand outside.
-set report [open $reports/regions.txt w]
-dict for {name boxes} [placement_regions] {
-    set region [$block findRegion $name]
-    set area 0.0
-    set outside 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set inside [in_boxes [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $boxes]
-        if {$inside} {
-            set area [expr {$area + [cell_area $inst]}]
-        } elseif {[$inst getRegion] ne "NULL" && [[$inst getRegion] getName] eq $name} {
-            incr outside
-        }
-    }
-    puts $report [format "%s: %.0f um2 of cells on %.0f um2 of rows, density %.1f%%, %d members outside" \
-        $name $area [row_area $boxes] [expr {100 * $area / [row_area $boxes]}] $outside]
-}
-set free_area 0.0
+# density by part of the floorplan
+# The column between the banks and its foot in the strip, the pocket beside the current row memory,
+# and the strip west and east of the foot, each with its load and the share of the search logic.
+set bands [instances_of fakeram7_256x256]
+set current_row [lindex [lsearch -all -inline -glob [lmap inst [instances_of fakeram_256x128] {$inst getName}] *current_row*] 0]
+set current_box [[$block findInst $current_row] getBBox]
+set column_left [expr {[[[lindex $bands end] getBBox] xMax] / double($dbu)}]
+set column_right [expr {[tcl::mathfunc::min {*}[lmap inst [instances_of fakeram7_2048x39] {[$inst getBBox] xMin}]] / double($dbu)}]
+set strip_top [expr {[$current_box yMin] / double($dbu)}]
+lassign $core core_left core_bottom core_right core_top
+set parts [dict create \
+    column [list $column_left $strip_top $column_right $core_top] \
+    foot [list $column_left $core_bottom $column_right $strip_top] \
+    pocket [list [expr {[$current_box xMax] / double($dbu)}] $strip_top $column_left [expr {[$current_box yMax] / double($dbu)}]] \
+    west [list $core_left $core_bottom $column_left $strip_top] \
+    east [list $column_right $core_bottom $core_right $strip_top]]
+set loads {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getRegion] eq "NULL"} {
-        set free_area [expr {$free_area + [cell_area $inst]}]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict for {part bounds} $parts {
+        lassign $bounds x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            dict lappend loads $part [unit_region [$inst getName]] [cell_area $inst]
+            break
+        }
     }
 }
-puts $report [format "free cells %.0f um2; all cells %.0f um2 on %.0f um2 of rows, density %.1f%%" $free_area \
-    [tcl::mathop::+ {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 0 : [cell_area $inst]}}]] $all_rows \
-    [expr {100 * [tcl::mathop::+ {*}[lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 0 : [cell_area $inst]}}]] / $all_rows}]]
+set report [open $reports/regions.txt w]
+dict for {part bounds} $parts {
+    set area 0.0
+    set search 0.0
+    foreach {region value} [expr {[dict exists $loads $part] ? [dict get $loads $part] : {}}] {
+        set area [expr {$area + $value}]
+        if {$region eq "search"} {
+            set search [expr {$search + $value}]
+        }
+    }
+    set rows [row_area [list $bounds]]
+    puts $report [format "%-6s %6.0f um2 of cells on %6.0f um2 of rows, density %5.1f%%, search logic %5.1f%% of its cells" \
+        $part $area $rows [expr {$rows > 0 ? 100 * $area / $rows : 0}] [expr {$area > 0 ? 100 * $search / $area : 0}]]
+}
 close $report
 
 # supplies of the new cells

@@ -30,7 +30,6 @@ report_worst_slack -max -digits 1 > $reports/timing_repaired.txt
 report_tns -max -digits 1 >> $reports/timing_repaired.txt
 report_worst_slack -min -digits 1 >> $reports/timing_repaired.txt
 report_tns -min -digits 1 >> $reports/timing_repaired.txt
-join_regions
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt

@@ -38,10 +38,10 @@ foreach corner $corners {
 # The platform's fractional sizes stay out for congestion, and repair may not add flops or clock gates.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICG*}
 
-# regions
-# The search logic (window, cost lanes and search control) is held to the column between the banks,
+# regions of the plan
+# The search logic (window, cost lanes and search control) is planned in the column between the banks,
 # next to the band pins, and its foot in the strip. Everything else, the current block and intra cost
-# among it, is free to take the pocket beside the current row memory and the strip beside its own pins.
+# among it, is planned in the pocket beside the current row memory and the strip beside its own pins.
 proc unit_region {name} {
     foreach pattern {u_search_window.* u_search_control.*} {
         if {[string match $pattern $name]} {
@@ -49,33 +49,6 @@ proc unit_region {name} {
         }
     }
     return free
-}
-
-# cells into the regions that they stand in
-# A region is closed to every cell that is not its member, so the buffers and gates that placement,
-# scan, the clock tree and repair add inside it join it before each legalization.
-proc join_regions {} {
-    set block [ord::get_db_block]
-    set joined 0
-    foreach region [$block getRegions] {
-        set boxes [$region getBoundaries]
-        foreach inst [$block getInsts] {
-            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
-                continue
-            }
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            foreach rect $boxes {
-                if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
-                    $region addInst $inst
-                    incr joined
-                    break
-                }
-            }
-        }
-    }
-    puts "regions: $joined new cells joined the regions that they stand in"
 }
 
 # memories by master, in name order
@@ -124,19 +97,6 @@ proc region_boxes {} {
     }
     set strip [lmap value [list [$core xMin] [$core yMin] [$core xMax] $strip_top] {expr {$value / $dbu}}]
     return [list column $column strip [list $strip]]
-}
-
-# placement regions of the floorplan, as boxes in microns by name
-proc placement_regions {} {
-    set block [ord::get_db_block]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    set regions {}
-    foreach region [$block getRegions] {
-        dict set regions [$region getName] [lmap box [$region getBoundaries] {
-            list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
-        }]
-    }
-    return $regions
 }
 
 # hooks of the layout tool

@@ -15,7 +15,8 @@ INSERTION_MAX_PS := 350
 SKEW_MAX_PS := 80
 SLVT_MAX_PERCENT := 28
 HOLD_MAX_PERCENT := 8
-UTILIZATION_MAX_PERCENT := 53
+UTILIZATION_PERCENT := 53
+UTILIZATION_TOLERANCE := 1.5
 
 # kit views and memory models
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -92,7 +93,7 @@ check-hold:
 
 check-utilization:
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/utilization.py --def $(CHECK_DEF) --lef $(LAYOUT_LEFS) --fill 'FILLER*' 'DECAP*' \
-		--max-percent $(UTILIZATION_MAX_PERCENT)
+		--percent $(UTILIZATION_PERCENT) --tolerance $(UTILIZATION_TOLERANCE)
 
 # memory BIST through the TAP, clean and with a planted fault
 check-bist: $(VT_MODELS)
@@ -139,6 +140,8 @@ checks-bad: $(VT_MODELS)
 	$(call expect_failure,hold,$(check_make) check-hold CHECK_DEF=$(BAD)/hold.def,hold share: FAIL [0-9.]+%)
 	@$(plant) doubled-cells --input $(CHECK_DEF) --output $(BAD)/doubled.def
 	$(call expect_failure,utilization,$(check_make) check-utilization CHECK_DEF=$(BAD)/doubled.def,utilization: FAIL [0-9.]+%)
+	@$(plant) halved-cells --input $(CHECK_DEF) --output $(BAD)/halved.def
+	$(call expect_failure,utilization_low,$(check_make) check-utilization CHECK_DEF=$(BAD)/halved.def,utilization: FAIL [0-9.]+%)
 	@head -n 2000 $(CHECK_DEF) > $(BAD)/truncated.def
 	$(call expect_failure,utilization_truncated,$(check_make) check-utilization \
 		CHECK_DEF=$(BAD)/truncated.def,utilization: FAIL cannot run)

@@ -127,8 +127,18 @@ def doubled_cells(arguments):
     print(f"planted: {changed} cells added")
 
 
+def halved_cells(arguments):
+    """Turns every second standard cell into fill, which halves the counted cell area."""
+    def to_fill(line, words, index):
+        return None if index % 2 else [line.replace(f" {words[2]} ", " FILLERxp5_ASAP7_75t_R ", 1)]
+    output, changed = components(arguments, to_fill)
+    pathlib.Path(arguments.output).write_text("".join(output))
+    print(f"planted: {changed} cells turned into fill")
+
+
 FAULTS = {"chain-link": chain_link, "wrong-group": wrong_group, "undriven-output": undriven_output, "slvt": slvt,
-          "hold-names": hold_names, "doubled-cells": doubled_cells}
+          "hold-names": hold_names, "doubled-cells": doubled_cells,
+          "halved-cells": halved_cells}
 
 
 def main():

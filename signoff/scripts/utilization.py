@@ -12,7 +12,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--fill", nargs="+", default=["FILLER*", "DECAP*"], help="fill and decap masters")
-    parser.add_argument("--max-percent", type=float, required=True)
+    parser.add_argument("--percent", type=float, required=True, help="planned utilization")
+    parser.add_argument("--tolerance", type=float, required=True, help="allowed distance from the plan, in points")
     arguments = parser.parse_args()
 
     try:
@@ -52,8 +53,10 @@ def main():
     print(f"utilization: {counts['cells']} cells and taps of {cell_area:.1f} um2, {counts['fill']} fill and decap left out")
     print(f"utilization: core {core_area:.1f} um2 less {counts['macros']} macros of {macro_area:.1f} um2 "
           f"leaves {available:.1f} um2")
-    verdict = "PASS" if percent <= arguments.max_percent else "FAIL"
-    print(f"utilization: {verdict} {percent:.2f}% (at most {arguments.max_percent:g}%)")
+    low, high = arguments.percent - arguments.tolerance, arguments.percent + arguments.tolerance
+    verdict = "PASS" if low <= percent <= high else "FAIL"
+    print(f"utilization: {verdict} {percent:.2f}% ({arguments.percent:g}% within {arguments.tolerance:g} points, "
+          f"{low:g}% to {high:g}%)")
     return 0 if verdict == "PASS" else 1
 
 
