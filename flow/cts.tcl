@@ -31,6 +31,21 @@ foreach inst [$block getInsts] {
 foreach gate [get_cells u_clock_control.u_stagger_*.u_cell] {
     [$block findInst [get_full_name $gate]] swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 }
+
+# functional clock gates
+# Synthesis gives ICGx1, whose delay grows fast with its load, and the tree builder hangs whole groups
+# of flops on some gates and a buffer on others. A stronger SLVT gate keeps the gated branches close to
+# the free ones.
+set sized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match u_clock_control.u_stagger_* $name] \
+            && ![string match u_tap_controller.* $name]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+        incr sized
+    }
+}
+puts "cts: $sized functional clock gates sized up"
 detailed_placement
 
 # tree
@@ -68,14 +83,15 @@ foreach net [$block getNets] {
 puts "cts: $trunk trunk nets on the double rule"
 
 # memories on the register tree
-# Each memory clock pin is driven by a BUFx16f at the nearest row, wired to the pin on M6 and M7 at the
-# trunk's double rule to keep the slew at the far pins low. That buffer is fed by another beside a net
-# of the first group's tree within 130 um, since longer feeds read too far from their extracted delay.
-# The net is chosen where the arrival at the pin comes closest to the registers' mean, among those that
-# a reading on the first group's root foretells best, and the feed buffer is then sized to it. The long
-# wires show only on routes, so arrivals are read on global routes. The memories are not clocked early:
-# 20 ps early cost the accumulator inputs 40 ps of setup, while their hold is met by the delay cells.
-# The buffers are kept from later repairs.
+# Each memory clock pin is driven by a BUFx16f at the nearest row, wired to the pin on M6 and M7, and
+# that buffer is fed by another beside a net of the first group's tree within 130 um, since longer
+# feeds read too far from their extracted delay. The net is chosen where the arrival at the pin comes
+# closest to the aim, among those that a reading on the first group's root foretells best, and the
+# feed buffer is then sized to it. The long wires show only on routes, so arrivals are read on global
+# routes, and the aim is 10 ps below the registers' mean there: once routed and extracted the memories
+# came out 3 to 30 ps later against the registers than on global routes. They are not clocked 20 ps
+# early, because that cost the accumulator inputs 48 ps of setup for little hold. The buffers are kept
+# from later repairs.
 set ::clock_tree_built 1
 set scene [expr {[llength $corners] > 1 ? {-scene slow} : {}}]
 proc arrival {pin} {
@@ -136,7 +152,7 @@ run_hook memory_clocks
 global_route
 estimate_parasitics -global_routing
 
-set target [mean_clock_arrival clk slow]
+set target [expr {[mean_clock_arrival clk slow] - 10.0}]
 set sources {}
 set pending [list $root]
 while {[llength $pending]} {
@@ -187,7 +203,7 @@ dict for {memory entry} $hung {
     feed $far [lindex $best 1]
 
     set sizes {}
-    foreach size {BUFx12 BUFx8 BUFx6f BUFx4 BUFx3 BUFx2} {
+    foreach size {BUFx16f BUFx12 BUFx8 BUFx6f BUFx4 BUFx3 BUFx2} {
         $far swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
         estimate_parasitics -global_routing
         lappend sizes [list [expr {abs([arrival $memory/clk] - $target)}] $size]
