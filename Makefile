@@ -115,15 +115,15 @@ final_timing = env INPUT_DB=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/$(TOP).
 	CORNERS=$(2) REPORT=$(BUILD)/final/reports/timing_$(1)_$(2).txt STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final_timing.tcl
 
 $(BUILD)/final/stamp: $(BUILD)/route/route.odb flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl flow/merge_gds.py \
-		flow/layout_image.tcl $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+		flow/layout_image.py $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp
 	$(call logged,$(call layout,final,INPUT_DB=$(BUILD)/route/route.odb),$(BUILD)/final/final.log)
 	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call logged,$(call final_timing,$(mode),$(corner)),$(BUILD)/final/timing_$(mode)_$(corner).log)$(newline)))
 	$(foreach mode,func shift,$(call logged,$(call clock_report,$(BUILD)/final/final.odb,$(mode),$(BUILD)/final/reports/clock_$(mode).txt,SPEF=$(BUILD)/final/$(TOP).spef),$(BUILD)/final/clock_$(mode).log)$(newline))
-	$(call logged,env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(TOP).def IMAGE=$(BUILD)/final/layout.png \
-		openroad -no_splash -exit flow/layout_image.tcl,$(BUILD)/final/layout_image.log)
+	$(call logged,klayout -zz -r flow/layout_image.py -rd design=$(abspath $(BUILD)/final/$(TOP).def) \
+		-rd lefs="$(KIT_LEFS)" -rd out=$(abspath $(BUILD)/final/layout.png),$(BUILD)/final/layout_image.log)
 	$(call logged,klayout -zz -r flow/merge_gds.py -rd design=$(abspath $(BUILD)/final/$(TOP).def) \
 		-rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
 		-rd top=$(TOP) -rd empty='fakeram.*' -rd out=$(abspath $@),$(BUILD)/final/merge_gds.log)
@@ -149,6 +149,18 @@ $(VIEWS_DIR)/stamp.done: $(VIEWS_DIR)/stamp
 	@cp $(BUILD)/place/scan_chains.tsv $(VIEWS_DIR)/files/$(TOP)_scan_chains.tsv
 	@ls $(VIEWS_DIR)/files
 	@touch $@
+
+# IR drop of both workloads from the sign-off's own output, for the hand-off views
+# The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders
+# are named from there.
+IR_RUN_FUNC ?= build/signoff/$(TOP)-func
+IR_RUN_SHIFT ?= build/signoff/$(TOP)-shift
+IR_VIEWS_DIR = $(VIEWS_DIR)/files/ir
+
+.PHONY: ir-views
+ir-views:
+	python3 flow/ir_results.py --run $(IR_RUN_FUNC) --workload func --out $(IR_VIEWS_DIR)
+	python3 flow/ir_results.py --run $(IR_RUN_SHIFT) --workload shift --out $(IR_VIEWS_DIR)
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/place.odb
@@ -186,12 +198,18 @@ ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
 
-# whole sign-off of both workload variants, then the project's own scripts; outside CI
+# whole sign-off of both workload variants, the project's own scripts and the IR views; outside CI
+# Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) -D workload=shift --only power,ir --out $(BUILD)/signoff/$(TOP)-shift-drop
-	$(MAKE) checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory ir-views || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place cts route final views equivalence)
