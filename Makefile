@@ -204,6 +204,9 @@ ci: ci-flow
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
+	@python3 signoff/scripts/bump_sources.py $(BUILD)/pdn/bumps.txt > $(BUILD)/pdn/bumps.toml
+	@cmp -s $(BUILD)/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
+		$(BUILD)/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
