@@ -160,6 +160,26 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Once sized, the port buffers are kept from later repairs, which otherwise remove the buffer of a
+# port whose path is long (rst_n, in the test modes).
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set cells [expr {[$bterm getIoType] eq "INPUT" ? [lmap iterm [$net getITerms] {$iterm getInst}] : \
+        [list [[$net getFirstOutput] getInst]]}]
+    foreach inst $cells {
+        set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+        if {[llength $cells] == 1 && $cell ne "" && [get_property $cell is_buffer]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "place: $kept port buffers kept from later repairs"
+
 # setup repair
 # Placed timing is judged after repair, because the long wires to the memory banks are only
 # buffered and sized here.
