@@ -189,7 +189,7 @@ module lookahead_tb;
       "shift": limit_us = 60;
       "resets": limit_us = 400;
       "bist": limit_us = 250;
-      "bist_fault": limit_us = 100;
+      "bist_fault": limit_us = 150;
       "stall": limit_us = 1300;
       "tall": limit_us = 300;
       "edges": limit_us = 450;
@@ -216,6 +216,10 @@ module lookahead_tb;
 
   int gap_percent [2] = '{0, 0};
 
+  // The first frame of a case finds the engine empty, so every row of its first block row has a free place
+  // and cur_tready must stay high through it.
+  bit intake_empty_frame = 1'b0;
+
   for (genvar s = 0; s < 2; s++) begin : stream
     frame_t queue [$];
     frame_t active;
@@ -233,6 +237,8 @@ module lookahead_tb;
     logic last_next = 1'b0;
     wire ready = (s == 0) ? cur_tready : ref_tready;
     wire valid = (s == 0) ? cur_tvalid : ref_tvalid;
+    bit timing_row = 1'b0;
+    longint unsigned row_start_cycle = 0;
 
     always @(posedge clk) begin
       if (stream_abort) begin
@@ -240,6 +246,7 @@ module lookahead_tb;
         busy = 1'b0;
         junk = 1'b0;
         valid_next = 1'b0;
+        timing_row = 1'b0;
         accepted = 0;
         queued = 0;
         started = 0;
@@ -250,11 +257,27 @@ module lookahead_tb;
           if (junk) begin
             junk = 1'b0;
           end else begin
-            if (row == 0 && beat == 0) started++;
+            if (row == 0 && beat == 0) begin
+              started++;
+              if (s == 0) begin
+                timing_row = intake_empty_frame && gap_percent[0] == 0 && active.flags == '0;
+                intake_empty_frame = 1'b0;
+                row_start_cycle = cycle;
+              end
+            end
             beat++;
             if (beat == per_row) begin
               beat = 0;
               row++;
+
+              // one beat a cycle through the first block row
+              if (timing_row && (row == 8 || row == int'(active.height))) begin
+                timing_row = 1'b0;
+                if (gap_percent[0] == 0 && int'(cycle - row_start_cycle) + 1 > row * per_row) begin
+                  fail($sformatf("the current stream took %0d cycles for the %0d beats of a first block row",
+                                 cycle - row_start_cycle + 1, row * per_row));
+                end
+              end
             end
             if (row == int'(active.height)) busy = 1'b0;
           end
@@ -766,6 +789,7 @@ module lookahead_tb;
     gap_percent[0] = 0;
     gap_percent[1] = 0;
     sink_enable = 1'b1;
+    intake_empty_frame = 1'b1;
     start = cycle;
     for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
       op = script[pc];
@@ -985,6 +1009,120 @@ module lookahead_tb;
     tap_instruction(BIST_STATUS);
     tap_logic_reset();
     expect_bypass("Test-Logic-Reset");
+
+    // test mode holds every chip enable low, so a run that it covers fails on all twelve memories
+    bist_start(1'b1, 1'b0);
+    expect_bist_running(1'b1);
+    set_test_mode(1'b1);
+    bist_wait(value, cycles);
+    set_test_mode(1'b0);
+    if (value[12:1] !== 12'hFFF) fail($sformatf("BIST under test mode fails only the memories %b", value[12:1]));
+  endtask
+
+  // test_mode changes while reg_clk and clk are low, so that the test clock multiplexer makes no edge
+  task automatic set_test_mode(input bit value);
+    @(negedge reg_clk);
+    @(negedge clk);
+    test_mode = value;
+  endtask
+
+  // clk edges that the stagger passes to group 0
+  int shift_edges = 0;
+  int group0_edges = 0;
+
+  always @(posedge clk) begin
+    if (scan_en) shift_edges++;
+    else shift_edges = 0;
+    if (!scan_en || shift_edges % 4 == 1) group0_edges++;
+  end
+
+  // A transfer with the register port on group 0 and the host stepping on clk. The acknowledge must rise
+  // after the first group 0 edge that sees the request and fall after the next one.
+  task automatic group_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                output logic [31:0] rdata);
+    int first;
+    @(negedge clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    rdata = '0;
+    first = group0_edges + 1;
+    for (int edges = 0; edges < 12; edges++) begin
+      @(negedge clk);
+      if (reg_ack !== (group0_edges == first)) begin
+        fail($sformatf("in test mode reg_ack is %b after group 0 edge %0d of a transfer", reg_ack,
+                       group0_edges - first + 1));
+        reg_req = 1'b0;
+        return;
+      end
+      if (group0_edges == first && reg_req) begin
+        rdata = reg_rdata;
+        reg_req = 1'b0;
+      end
+      if (group0_edges > first) return;
+    end
+    reg_req = 1'b0;
+    fail("in test mode a transfer saw no second group 0 edge in 12 clk edges");
+  endtask
+
+  // The chains are stitched in the layout, and there the port's flops shift scan data in shift. A burst
+  // longer than any chain tells the two apart, because the RTL ties scan_out low.
+  localparam int CHAIN_LIMIT = 1024;
+
+  task automatic test_mode_port_check;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit chains = 1'b0;
+
+    // capture, the port on clk whatever reg_clk does
+    set_test_mode(1'b1);
+    for (int i = 0; i < 8; i++) begin
+      value = {7'd0, 9'(8 + 37 * i), 7'd0, 9'(480 - 29 * i)};
+      group_transfer(1'b1, FRAME_SIZE, value, data);
+      group_transfer(1'b0, FRAME_SIZE, 32'h0, data);
+      if (data !== value) fail($sformatf("in capture FRAME_SIZE reads %08h after a write of %08h", data, value));
+    end
+
+    // shift, the port on every fourth clk edge from the first of a burst
+    set_clock_period(shift_period_ns);
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (4 * CHAIN_LIMIT) begin
+      @(negedge clk);
+      scan_in = 16'($urandom);
+      if (scan_out !== '0) begin
+        chains = 1'b1;
+        break;
+      end
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    if (chains) begin
+      $display("NOTE scan_out shows chains, so the register port is not checked in shift");
+    end else begin
+      scan_en = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        group_transfer(1'b0, FRAME_SIZE, 32'h0, data);
+        if (data !== value) fail($sformatf("in shift FRAME_SIZE reads %08h, expected %08h", data, value));
+        value = {7'd0, 9'(100 + 50 * i), 7'd0, 9'(16 + 3 * i)};
+        group_transfer(1'b1, FRAME_SIZE, value, data);
+      end
+      @(negedge clk);
+      scan_en = 1'b0;
+    end
+
+    // both resets act in capture before test mode ends, so that no shifted state reaches the ports
+    @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    set_clock_period(func_period_ns);
+    repeat (2) @(negedge clk);
+    set_test_mode(1'b0);
+    apply_resets(3'b011);
+    wait_cycles(4);
   endtask
 
   // scan shift bursts, the stagger rotating inside
@@ -1062,6 +1200,7 @@ module lookahead_tb;
       "workload": run_case("workload");
       "shift": begin
         shift_test();
+        test_mode_port_check();
         run_case("scan_recover");
       end
       "resets": begin
