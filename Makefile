@@ -12,7 +12,7 @@ FLOW_SDC := constraints/flow.sdc
 SDC_FILES := constraints/clocks.sdc constraints/ports.sdc $(FLOW_SDC)
 SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan pdn place cts route final views layout check-floorplan equivalence ci-flow ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: views
@@ -22,6 +22,7 @@ pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/$(TOP).gds
 views: $(BUILD)/views/stamp.done
 layout: final
@@ -106,20 +107,40 @@ $(BUILD)/route/route.odb: $(BUILD)/route/stamp
 	@grep -h . $(BUILD)/route/reports/timing_global_route.txt $(BUILD)/route/reports/timing_repaired.txt
 	@grep -E 'Total wire|[Vv]iolations|overflow' $(BUILD)/route/route.log | tail -4
 
-# final layout, netlist and parasitics, timing of every mode at both corners, the merged GDS and a picture
+# engineering change on the routed layout
+# Every sign-off mode is timed at both corners on extracted wires, and what misses is repaired in that
+# mode. Hold is repaired to 5 ps, since sign-off read up to 3.4 ps less hold than the flow's timing on
+# the shift port paths of the same layout. The stage runs on four threads whatever THREADS is, so that
+# its result does not change with it.
 MODES := func bist capture shift
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
+
+$(BUILD)/eco/stamp: $(BUILD)/route/route.odb flow/eco.tcl flow/final_timing.tcl flow/clock_report.tcl $(SETUP) $(SDC_FILES) \
+		$(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/eco/eco.odb: private override THREADS = 4
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/stamp
+	@rm -rf $(BUILD)/eco/reports $(BUILD)/eco/*.log $(BUILD)/eco/repair_*
+	$(call logged,$(call layout,eco,INPUT_DB=$(BUILD)/route/route.odb CORNERS="slow fast" \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)),$(BUILD)/eco/eco.log)
+	@if grep -E '$(STEP_LOG_FAULTS)' $(BUILD)/eco/*.log; then echo "$(BUILD)/eco: a constraint names nothing or fails"; exit 1; fi
+	@cat $(BUILD)/eco/reports/eco.txt
+
+# final layout, netlist and parasitics, timing of every mode at both corners, the merged GDS and a picture
 KIT_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(foreach vt,R L SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	fakeram7_2048x39.lef fakeram7_256x256.lef fakeram_256x128.lef)
 final_timing = env INPUT_DB=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/$(TOP).spef MODE=$(1) MODE_SDC=constraints/$(1).sdc \
 	CORNERS=$(2) REPORT=$(BUILD)/final/reports/timing_$(1)_$(2).txt STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final_timing.tcl
 
-$(BUILD)/final/stamp: $(BUILD)/route/route.odb flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl flow/merge_gds.py \
+$(BUILD)/final/stamp: $(BUILD)/eco/eco.odb flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl flow/merge_gds.py \
 		flow/layout_image.py $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp
-	$(call logged,$(call layout,final,INPUT_DB=$(BUILD)/route/route.odb),$(BUILD)/final/final.log)
+	$(call logged,$(call layout,final,INPUT_DB=$(BUILD)/eco/eco.odb),$(BUILD)/final/final.log)
 	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call logged,$(call final_timing,$(mode),$(corner)),$(BUILD)/final/timing_$(mode)_$(corner).log)$(newline)))
 	$(foreach mode,func shift,$(call logged,$(call clock_report,$(BUILD)/final/final.odb,$(mode),$(BUILD)/final/reports/clock_$(mode).txt,SPEF=$(BUILD)/final/$(TOP).spef),$(BUILD)/final/clock_$(mode).log)$(newline))
 	$(call logged,klayout -zz -r flow/layout_image.py -rd design=$(abspath $(BUILD)/final/$(TOP).def) \
@@ -215,5 +236,5 @@ signoff: views
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place cts route final views equivalence)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place cts route eco final views equivalence)
 include signoff/checks.mk
