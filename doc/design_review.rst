@@ -98,17 +98,17 @@ Budgets
      - high
      - Root buffer, stagger gate, 325 um of M5, functional gate and leaf buffer add up to 375 ps against the 350 ps insertion cap.
      - One functional gate level, a trunk on M6 and M7, LVT or SLVT clock cells, and a trial tree on the first placed netlist held to 320 ps.
-     - The clock tree stage and the project's insertion and skew script, in func and shift (runs 04 and 05).
+     - The clock tree stage and the project's insertion and skew script, in func and shift (runs 04 to 06; 290.0 ps in run 06).
    * - B2
      - high
      - The 1,696 memory inputs need about 55 ps of hold, which would take the whole hold-buffer share if the memory clock arrives late.
-     - The memory clock pins hang on the register tree about 20 ps early, and HB delay cells are allowed for hold repair.
-     - The project's hold-buffer share script on the routed layout (runs 04 and 05). The memory clock pins ended at the registers' mean arrival rather than 20 ps early, because early memory clocks cost the accumulator inputs about 40 ps of setup.
+     - The memory clock pins hang on the register tree at the registers' mean arrival, and HB delay cells are allowed for hold repair. They are not clocked 20 ps early, because that cost the accumulator inputs 48 ps of setup for no gain in hold (run 06).
+     - The project's hold-buffer share script on the routed layout (runs 04 to 06; 0.96% in run 06).
    * - B3
      - medium
      - At aspect 1.3 the column between the memory banks would hold most of the cells at 79% density.
-     - Only the search logic goes in the column. Propagation, output, BIST and control go in the south strip, each region planned at 70% or less.
-     - Per-region placement density of the placement stage (run 03).
+     - Only the search logic is planned in the column, which runs down to the south edge. Propagation, output, BIST and control go in the south strip and the pocket. At 53% the column is planned at 70%, and a fence that held the search logic there cost 560 ps, so the placer is left free.
+     - Density by part of the floorplan at the placement stage (run 03, and run 06 at 53%: 63 to 67% in every part).
    * - B4
      - medium
      - The cell limit of 96,000 lets a netlist twice the planned size pass while the outline is sized for 7,700 um2.

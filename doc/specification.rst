@@ -336,8 +336,13 @@ Floorplan
 ---------
 
 The outline is a rectangle sized for 53% standard-cell utilization, which is standard-cell area (taps included, fill and decap not) over core area less macro area.
-Synthesis gives about 7,550 um2 of cells, which scan flops, placement repair, the clock tree and hold repair take to about 9,600 um2 by the end of routing (the flow plans 8% growth at placement and 15% in all).
-With 28,949 um2 of memories the core is 28,949 + 9,600 / 0.53 = 47,050 um2, and the first placement (run 03) has a core of 246.94 x 192.24 um (aspect 1.28) inside a die 2.16 um larger on every side.
+The utilization of a routed layout must lie within 1.5 points of 53%.
+The routed cell area of the frozen RTL moves by a few percent from one layout to the next with repair and hold buffering (9,290 um2 with taps in run 05, 9,099 um2 in run 06), which is about one point, and a wider band would let a core pass that is visibly too large or too small for its cells.
+
+Synthesis gives 7,537 um2 of cells, and the scan flops take that to 8,342 um2.
+The routed cells and taps of the layout that froze the RTL came to 1.11 times the scan netlist (9,290 um2, run 05), so the core is 28,949 + 1.11 x 8,342 / 0.53 = 46,419 um2.
+Its height is the lowest multiple of the 2.16 um row and track grid that keeps the die aspect at 1.3 or less, because a lower core gives the column between the banks more width.
+That gives a core of 244.24 x 190.08 um (aspect 1.28) and, with 2.16 um on every side, a die of 248.56 x 194.40 um (48,320 um2).
 
 .. list-table::
    :header-rows: 1
@@ -345,33 +350,56 @@ With 28,949 um2 of memories the core is 28,949 + 9,600 / 0.53 = 47,050 um2, and 
    * - Region
      - Place
      - Contents
-     - Placed density (run 03)
+     - Placed density (run 06)
    * - west bank
      - two memory columns, 70.5 um wide
      - band 0 over band 1, band 2 over the current row memory, mirrored so that their pins face east
      -
    * - column
-     - 45.7 um between the banks, and the pocket beside the current row memory
-     - search window, cost lanes, current block, intra cost, search control
-     - 61.5%
+     - 43.0 um between the banks, down to the south edge
+     - search window, cost lanes, search control
+     - 63.7% above the strip, 64.6% in it
+   * - pocket
+     - 16.5 x 84.0 um beside the current row memory, under band 2
+     - intake, part of the cost lanes
+     - 67.1%
    * - east bank
      - six memory columns, 126.8 um wide
      - frame stores 0 to 3 and two accumulator stacks (0 over 1, 2 over 3), in back-to-back pairs that share a pin channel
      -
    * - strip
-     - 23.2 um along the south edge, under both banks
-     - intake, propagation, output, register port, BIST, TAP, clock control
-     - 54.8%
+     - 20.8 um along the south edge, west and east of the column
+     - west: current block and intra cost, intake, part of the cost lanes; east: propagation, output, BIST, TAP
+     - 64.0% west, 62.8% east
 
-No region is planned above 70% density at placement, because legalization from 65% has cost 130 ps on this kit.
+The search logic is planned in the column, next to the band pins, and the rest in the pocket and the strip beside its own pins.
+The current block and intra cost, which read the current row memory, settle in the strip under it rather than in the pocket, which the intake takes.
+The placer is given no region: the layout tool closes a placement region to every cell that is not its member, and a region that held the search logic to the column cost 560 to 590 ps of setup at placement (run 06), because the logic that joins the search to the rest was pushed to the column's edge.
+Without it the search logic takes 84% of the column's cells and 75% of its foot, and every part of the floorplan is placed at 63 to 67%.
 Pin channels are 4 um wide with no rows, and the pins climb to M5 to M7 over the memories.
 The stream inputs and ``clk`` are on the west edge (M6), the output stream on the east edge (M6), and the register port, TAP and scan pins on the south edge (M5).
-The clock root is at the middle of the west edge, and the four stagger gates are fixed beside it.
 
 Signals use M1 to M7.
 The grid has M1 and M2 rails, M5 and M7 straps over the whole core that also reach the memories' M4 supply pins, M6 ties, and an M8/M9 mesh on a 50 um pitch over bumps 50 um apart for each rail, VDD at (12.5 + 50 *i*, 12.5 + 50 *j*) um from the core corner and VSS 25 um further in both directions.
 Static IR drop must stay within 3% per rail at 1.25 times the power of each workload, which is 2.4% at the measured power.
 The memories count 4 mW (2048x39), 5 mW (256x256) and 3 mW (256x128) in the functional workload and 0.2 mW each in shift, at the slow corner, less what their Liberty views already give.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the middle of the west edge, and the four stagger gates (ICGx5, SLVT) are fixed at the west edge of the column level with it.
+The tree below each stagger gate is built of SLVT buffers from BUFx4 to BUFx16f and held to 30 ps of its own skew.
+The functional clock gates, which synthesis gives as ICGx1, are sized to ICGx3 in SLVT before the tree is built, because the delay of ICGx1 grows fast with its load and the tree builder hangs whole groups of flops on some gates and a buffer on others.
+In run 05 that put the earliest sinks behind a gate with a buffer after it and the latest behind a gate that drove its flops itself, 43 ps apart.
+
+The memory clock pins are taken off the tree and hung on the first group's tree, each through a feed buffer beside a tree net and a BUFx16f at the nearest row, wired to the pin on M6 and M7.
+They are aimed at the registers' mean arrival, not 20 ps before it.
+Clocking the memories 20 ps early cut the setup slack into the accumulator inputs, the same-word update, from 82 to 34 ps at the clock tree stage, while the hold slack on the memory inputs stayed at 79 to 81 ps because hold repair meets it either way (run 06).
+The aim is set 10 ps below the registers' mean on global routes, because the long memory clock wires came out 3 to 30 ps later against the registers once routed and extracted.
+
+Clock nets that reach no register or memory clock pin form the trunk and are routed on M6 and M7.
+The trunk is given a rule of twice the width and spacing, but the router tapers every segment of those nets to the default width, so the trunk is routed at the default width of M6 and M7.
+That is enough for the limits: insertion is 290.0 ps against 350 ps and skew 73.6 ps against 80 ps over every ``clk`` sink with the derates, in func and shift (run 06).
 
 Budgets
 -------
@@ -417,5 +445,4 @@ The RTL is frozen as of the first full layout.
 A later change of the RTL needs a reason from a sign-off report, a review or a failing test, and is recorded in runs/.
 
 At the frozen RTL the routed cells and taps take 9,290 um2 (run 05), so 53% standard-cell utilization gives a core of 28,949 + 9,290 / 0.53 = 46,480 um2.
-At the present aspect of 1.28 that is a core of 243.9 x 190.6 um and a die of 248.2 x 194.9 um with the 2.16 um margin.
-The column between the banks would then be 42.6 um wide and planned at about 74% at placement, above the 70% that the floorplan allows itself, so the present layout keeps the larger core of 246.94 x 192.24 um at 50.2%.
+The outline in section "Floorplan" is sized from the same figures.
