@@ -1,10 +1,15 @@
 source flow/setup.tcl
 read_db $::env(INPUT_DB)
 
+# The copy is edited, so the cells that the layout keeps from repairs are freed first.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+
 # scan outputs
 # The scan outputs are left out of the proof on both sides, since the stitched chains drive them and the
 # RTL ties them low.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
         set net [$bterm getNet]
