@@ -6,16 +6,36 @@ lookahead-func,bench_propagate_cycles,8
 lookahead-func,bench_shift_from_ns,38
 lookahead-func,bench_shift_to_ns,3695
 lookahead-func,block_lane_cycles,2232
-lookahead-func,cell_area_um2,9221.78
-lookahead-func,core_area_um2,47461.7
-lookahead-func,die_area_um2,49377.4
-lookahead-func,excepted_endpoints,4140
+lookahead-func,cell_area_um2,9063.89
+lookahead-func,core_area_um2,46425.5
+lookahead-func,die_area_um2,48320.5
+lookahead-func,excepted_endpoints,4116
 lookahead-func,exceptions,18
-lookahead-func,hold_slack_ns,0.006881
+lookahead-func,hold_slack_ns,0.00647
 lookahead-func,max_delays_ns,0.943
 lookahead-func,period_ns,0.943
-lookahead-func,power_mw,74.2594
-lookahead-func,setup_slack_ns,0.007963
+lookahead-func,power_mw,74.662
+lookahead-func,setup_slack_ns,0.005286
 lookahead-func,synth_cells,47488
-lookahead-func,timed_endpoints,113937
-lookahead-func,wire_length_um,615901
+lookahead-func,timed_endpoints,114107
+lookahead-func,wire_length_um,620908
+lookahead-shift,bench_block_cycles,372
+lookahead-shift,bench_cycles,132997
+lookahead-shift,bench_lanes,6
+lookahead-shift,bench_propagate_cycles,8
+lookahead-shift,bench_shift_from_ns,38
+lookahead-shift,bench_shift_to_ns,3695
+lookahead-shift,block_lane_cycles,2232
+lookahead-shift,cell_area_um2,9063.89
+lookahead-shift,core_area_um2,46425.5
+lookahead-shift,die_area_um2,48320.5
+lookahead-shift,excepted_endpoints,4116
+lookahead-shift,exceptions,18
+lookahead-shift,hold_slack_ns,0.00647
+lookahead-shift,max_delays_ns,0.943
+lookahead-shift,period_ns,0.943
+lookahead-shift,power_mw,12.244
+lookahead-shift,setup_slack_ns,0.005286
+lookahead-shift,synth_cells,47488
+lookahead-shift,timed_endpoints,114107
+lookahead-shift,wire_length_um,620908

@@ -1,0 +1,495 @@
+Integration
+===========
+
+``lookahead`` is the lookahead engine of the encoder as a hard block, a flat ASAP7 layout with 12 SRAM macros, its own power grid up to M9 and a main clock of 1.06 GHz (943 ps).
+The chip places two of them, one for each encoder core.
+Function, ports, registers and stream formats are given in the specification and the interface specification and are not repeated here.
+
+Figures of the layout are those of release 1.0 (run 07).
+
+Hand-off views
+--------------
+
+``make views`` writes the views of a build into ``views/files`` in its build folder, and ``make ir-views`` adds the IR drop of the sign-off runs in ``views/files/ir``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``lookahead.lef``
+     - abstract with the outline, the pins and the obstructions on M1 to M9
+   * - ``lookahead.gds``
+     - layout merged with the kit's cells, the memories as empty cells
+   * - ``lookahead.v``
+     - final netlist
+   * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
+     - timing model of each corner (SS and FF), written with the functional constraints and without the drivers of the neighbours
+   * - ``lookahead_slow.spef``, ``lookahead_fast.spef``
+     - parasitics of each corner
+   * - ``lookahead_func.sdc``, ``lookahead_bist.sdc``, ``lookahead_capture.sdc``, ``lookahead_shift.sdc``
+     - constraints of each mode, with the port budgets referenced to the built clock tree
+   * - ``lookahead_scan_chains.tsv``
+     - group and chain map (see "Group and chain map")
+   * - ``ir/ir_func.txt``, ``ir/ir_shift.txt`` and their ``.png``
+     - worst static IR drop of each rail and workload, its place, and a drop map of each rail
+
+The memories are empty cells in the GDS, because the kit has no layout for them.
+The timing models cover the functional mode only, and the test modes are covered by their SDC files.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 248.562 x 194.400 um, 48,320 um2
+   * - Origin
+     - south-west corner of the die, (0, 0)
+   * - Core
+     - (2.160, 2.160) to (246.402, 192.240), 244.242 x 190.080 um
+   * - Memory halo inside the core
+     - 2 um across the rows, 1.08 um along them
+
+The core lies 2.16 um inside the die on every side.
+The pin wires cross that margin, so the abstract has obstructions up to the die edge on M2 to M7 where they run.
+The block's scripts set no keep-out outside its outline, so the top applies its own spacing to the outline.
+
+The LEF of the views is the reference for the outline, the pins and the obstructions.
+
+Pins
+----
+
+Pins on the west and east edges are on M6 and pins on the south edge on M5.
+The north edge has none.
+The clock pin is fixed at the middle of the west edge, and the pin placer places the others within their edge, so their positions can move with a new layout.
+Positions are pin centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - west, x = 0
+     - M6
+     - ``clk``
+     - y = 97.23
+   * - west
+     - M6
+     - ``rst_n``, ``cur_tvalid``, ``cur_tready``, ``cur_tuser``, ``cur_tlast``, ``ref_tvalid``, ``ref_tready``, ``ref_tuser``, ``ref_tlast``
+     - y = 4.24 to 11.15
+   * - west
+     - M6
+     - ``cur_tdata[127:0]``
+     - y = 19.73 to 110.35
+   * - west
+     - M6
+     - ``ref_tdata[127:0]``
+     - y = 70.93 to 164.75
+   * - east, x = 248.562
+     - M6
+     - ``out_tdata[31:0]``, ``out_tvalid``, ``out_tready``, ``out_tlast``
+     - y = 4.24 to 109.58
+   * - south, y = 0
+     - M5
+     - ``reg_wdata[31:0]``
+     - x = 0.78 to 117.04
+   * - south
+     - M5
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[7:0]``, ``reg_rdata[31:0]``
+     - x = 106.19 to 139.50
+   * - south
+     - M5
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - x = 135.56 to 151.31
+   * - south
+     - M5
+     - ``scan_en``
+     - x = 8.08
+   * - south
+     - M5
+     - ``test_mode``, ``scan_out[15:0]``
+     - x = 104.46 to 142.48
+   * - south
+     - M5
+     - ``scan_in[15:0]``
+     - x = 2.12 to 247.69
+   * - over the core
+     - M9
+     - ``VDD``, ``VSS``
+     - straps of the bump mesh (see "Power")
+
+Every port has a buffer of its own next to its pin, so a neighbour sees one cell at every pin.
+
+Layers over the block
+---------------------
+
+Signals are routed on M2 to M7, with M1 inside the cells.
+The grid has M1 and M2 rails along the rows, M5 and M7 straps running north and south over the whole core, and M6 ties between them.
+M8 and M9 carry only the bump mesh, with horizontal straps on M8 and vertical straps on M9.
+Each rail has two 2 um straps 3 um apart every 50 um on both layers, and the VDD and VSS pairs are 25 um apart.
+
+The top must not route over the block on M1 to M7.
+On M8 and M9 the two pairs of straps take 14 um of every 50 um and leave two lanes of 18 um, and the abstract obstructs exactly the straps.
+The block's parasitics were extracted with no wire above M7 but its own straps, so top-level wires in those lanes are not in the block's SPEF or timing models.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow corner (SS, 100 C).
+Its supply pins are the M9 straps of the bump mesh, and it takes its supply from bumps that stand over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um, from the die origin)
+     - Bumps
+   * - ``VDD``
+     - (14.66 + 50 *i*, 14.66 + 50 *j*), *i* = 0 to 4, *j* = 0 to 3
+     - 20
+   * - ``VSS``
+     - (39.66 + 50 *i*, 39.66 + 50 *j*), *i* = 0 to 4, *j* = 0 to 3
+     - 20
+
+The bumps are 12.5 um (``VDD``) and 37.5 um (``VSS``) from the core corner on a 50 um pitch, as the specification sets (section "Floorplan"), and each stands over the two M9 straps of its rail.
+The IR analysis takes each bump as an ideal supply on those two straps, so the chip's bumps must stand exactly at these places.
+
+Static IR drop must stay within 3% per rail at 1.25 times the power of each workload.
+Static drop is proportional to power, so that is 2.4% at the measured power, and the drop at 1.25 times the power is 1.25 times the measured drop.
+The drops of the levels of a hierarchy add, so the top (package, bumps and the chip's grid down to the block's M9 straps) may drop no more than 3% less the block's share.
+``make ir-views`` computes every column of the table below from a sign-off run's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Run
+     - Power (mW)
+     - Rail
+     - Drop (mV)
+     - Drop (%)
+     - Drop at 1.25 x power (%)
+     - Left for the top (%)
+   * - functional
+     - lookahead-func
+     - 74.7
+     - ``VDD``
+     - 10.59
+     - 1.68
+     - 2.10
+     - 0.90
+   * - functional
+     - lookahead-func
+     - 74.7
+     - ``VSS``
+     - 13.02
+     - 2.07
+     - 2.58
+     - 0.42
+   * - shift, 2.5 ns
+     - lookahead-shift
+     - 12.2
+     - ``VDD``
+     - 2.25
+     - 0.36
+     - 0.45
+     - 2.55
+   * - shift, 2.5 ns
+     - lookahead-shift
+     - 12.2
+     - ``VSS``
+     - 3.06
+     - 0.49
+     - 0.61
+     - 2.39
+
+Percentages are of the 0.63 V supply on both rails.
+The runs are the sign-off runs of release 1.0 (run 07).
+The functional workload leaves the top 0.42% (2.6 mV) on ``VSS`` and 0.90% (5.7 mV) on ``VDD``.
+The worst drop lies in the strip under the west bank on ``VSS`` (64.4, 9.2 um) and beside the clock buffer of band 2 at the north edge on ``VDD`` (75.4, 191.4 um), and ``make ir-views`` writes each workload's drop map.
+Power is that of one block at the slow corner, with the activity of the bench's workload runs (``test=workload``, and ``test=shift`` at 2.5 ns).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``clk``
+     - port ``clk``
+     - 943 ps, 2.5 ns in shift
+     - main clock
+   * - ``reg_clk``
+     - port ``reg_clk``
+     - 5.0 ns
+     - asynchronous to ``clk`` and ``tck``
+   * - ``tck``
+     - port ``tck``
+     - 20 ns
+     - asynchronous to ``clk`` and ``reg_clk``
+   * - ``clk_group0`` to ``clk_group3``
+     - stagger gates on ``clk``
+     - 10 ns, shift only
+     - generated from ``clk``, group *g* on rising edge *g* of every four
+
+Every clock has 28 ps of setup and 8 ps of hold uncertainty.
+The three port clocks need no phase relation at the top.
+Every crossing between them is inside the block, through a two-flop synchronizer or qualified by one, and is held to one ``clk`` period (943 ps) whatever the tree latencies, with no hold check.
+
+The clock tree from the ``clk`` pin to the registers is held to an insertion delay of 350 ps and a skew of 80 ps over every ``clk`` sink, in the functional and shift modes, with the derates.
+The DMA and rate-control blocks on the stream interfaces balance their clocks against these two figures.
+The layout of release 1.0 has an insertion delay of 216.2 to 290.1 ps and a skew of 73.9 ps in both modes (``make check-clocks``, run 07).
+
+The mean arrival of each clock at its registers, from which the port budgets count, is as follows in the functional mode (run 07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 257.7
+     - 194.3
+     - 161.5
+   * - ``reg_clk``
+     - 83.6
+     - 61.9
+     - 50.4
+   * - ``tck``
+     - 103.3
+     - 76.1
+     - 62.1
+
+Port budgets
+------------
+
+Every port budget counts from the mean arrival of its clock at the block's registers.
+Each input and output delay names as its reference pin the register clock pin that stays nearest that mean over all corners.
+With a neighbour's clock balanced to that arrival, an input budget is the time that the neighbour's clock to output and the wire to the pin may take, and an output budget is the time that the wire from the pin and the neighbour's setup may take.
+Every minimum delay is 0 ps.
+
+The budgets were timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 8 fF, and the mode SDC files of the views carry the same driver and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - bist
+     - capture
+     - shift
+   * - stream inputs (``cur_*``, ``ref_*`` inputs, ``out_tready``)
+     - 380 ps on ``clk``
+     - 380 ps on ``clk``
+     - 380 ps on ``clk``
+     - 1,000 ps on ``clk``
+   * - stream outputs (``cur_tready``, ``ref_tready``, ``out_tdata``, ``out_tvalid``, ``out_tlast``)
+     - 425 ps on ``clk``
+     - 425 ps on ``clk``
+     - 425 ps on ``clk``
+     - 1,000 ps on ``clk``
+   * - register port (``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``)
+     - 2,000 ps on ``reg_clk``
+     - 2,000 ps on ``reg_clk``
+     - 377.2 ps on ``clk``
+     - 1,000 ps on ``clk``
+   * - ``tms``, ``tdi``, ``tdo``
+     - 8,000 ps on ``tck``
+     - 8,000 ps on ``tck``
+     - 8,000 ps on ``tck``
+     - 8,000 ps on ``tck``
+   * - ``scan_in``, ``scan_out``
+     - 377.2 ps on ``clk``
+     - 377.2 ps on ``clk``
+     - 377.2 ps on ``clk``
+     - 1,000 ps on ``clk``
+   * - ``scan_en``
+     - 0
+     - 0
+     - 0
+     - 1,000 ps on ``clk``
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+     - 1
+   * - ``reg_rst_n``
+     - 2,000 ps on ``reg_clk``
+     - 2,000 ps on ``reg_clk``
+     - 1
+     - 1
+   * - ``rst_n``
+     - 943 ps to every register
+     - 943 ps to every register
+     - 1
+     - 1
+   * - ``trst_n``
+     - 943 ps to every register
+     - 943 ps to every register
+     - 8,000 ps on ``tck``
+     - 8,000 ps on ``tck``
+
+A 0 or 1 is a constant of the mode, which the tester holds.
+The budgets of 377.2, 1,000 and 8,000 ps are 40% of the clock period of the mode.
+In capture and shift the register port flops run on ``clk_group0``, so the register port is timed on ``clk``.
+``rst_n`` and ``trst_n`` are asserted asynchronously in the functional and BIST modes, so they are held to one ``clk`` period to every register, with no hold check.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - In capture and shift
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles, with ``clk`` running
+     - held at 1, its synchronizer bypassed
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles, with ``reg_clk`` running
+     - held at 1, its synchronizer bypassed
+   * - ``trst_n``
+     - ``tck``
+     - 10 ns, ``tck`` may be stopped
+     - timed on ``tck``
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+The logic takes the synchronized resets synchronously, because the scan flops have no reset pin, so ``clk`` and ``reg_clk`` must run while their resets are asserted, and every domain is reset after power-up.
+No order between the three resets is needed, because every crossing recovers from a reset of either side alone.
+The effect of each reset is given in the interface specification, section "Resets".
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - SDC of the views
+   * - func
+     - 0
+     - 0
+     - 943 ps
+     - ``lookahead_func.sdc``
+   * - bist
+     - 0
+     - 0
+     - 943 ps
+     - ``lookahead_bist.sdc``
+   * - capture
+     - 1
+     - 0
+     - 943 ps
+     - ``lookahead_capture.sdc``
+   * - shift
+     - 1
+     - 1
+     - 2.5 ns
+     - ``lookahead_shift.sdc``
+
+Scan
+~~~~
+
+Every flop except the TAP, the reset synchronizers and the stagger phase ring is a scan flop, in 16 chains, four in each of four groups.
+Chain *c* runs from ``scan_in[c]`` to ``scan_out[c]`` and belongs to group *c* / 4 (chains 0 to 3 to group 0, and so on).
+The layout of release 1.0 has 11,035 scan flops in chains of 689 and 690 flops.
+
+In capture every group takes every ``clk`` edge.
+In shift ``clk`` runs at 2.5 ns and each group takes one rising edge in four, through its stagger gate, group *g* on edge *g* of every four.
+The phase ring that selects the group is loaded with group 0 on every ``clk`` edge while ``scan_en`` is 0, so the first rising edge after ``scan_en`` rises clocks group 0, as long as ``clk`` had an edge with ``scan_en`` at 0 before it.
+Every chain therefore shifts one bit in four ``clk`` cycles (10 ns), and loading a chain of 690 flops takes 2,760 cycles.
+``scan_out[c]`` changes only after the edge of its chain's group.
+The chain flush test changes every ``scan_in`` together once in four edges, after the edge of group 3.
+
+Each flop passes its scan input on inverted, because SDFHx1 has only QN.
+A bit at ``scan_in`` therefore reaches position *p* inverted *p* times, and a chain of odd length inverts between ``scan_in`` and ``scan_out``.
+
+The chain check is the chain flush test (``make check-flush``), which shifts a sequence of 0011 through all 16 chains at once on the final netlist, through the stagger, and checks it at every ``scan_out``, which must also not change on another group's edge.
+It passes on the layout of release 1.0 (run 07).
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs March C- on all 12 memories in parallel, started and read through the TAP, with ``test_mode`` and ``scan_en`` at 0 and ``clk`` at 943 ps.
+BIST overwrites the memories, so the host ends the sequence and lets the window empty before it starts BIST.
+The instruction register has 4 bits and shifts least significant bit first.
+
+1. Load BIST_CONTROL (0b0010) into the instruction register.
+2. Shift a 1 into its 1-bit data register. The rising start bit at Update-DR starts BIST. A start bit left at 1 by an earlier run is first written to 0.
+3. Wait about 20,500 ``clk`` cycles. Both input streams are stalled while BIST runs, and STATUS[6] of the register port is 1.
+4. Load BIST_STATUS (0b0011), and shift out its 145 bits after Capture-DR, bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of BIST_STATUS
+     - Field
+   * - 0
+     - done
+   * - 12:1
+     - fail of memory *m* in bit 1 + *m*
+   * - 144:13
+     - first failing address of memory *m* in bits 23 + 11 *m* to 13 + 11 *m*
+
+Memory *m* is frame store 0 to 3 for *m* = 0 to 3, accumulator 0 to 3 for *m* = 4 to 7, band 0 to 2 for *m* = 8 to 10 and the current row memory for *m* = 11.
+BIST passes when done is 1 and every fail bit is 0.
+Until BIST has finished every bit reads 0, so a tester polls done.
+The TAP and the BIST registers are given in the interface specification, section "Test access port".
+
+Group and chain map
+-------------------
+
+``lookahead_scan_chains.tsv`` in the views is the map that the placement step writes when it stitches the chains.
+It has one line for each scan flop, with six fields separated by tabs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - chain
+     - chain number *c*, 0 to 15, from ``scan_in[c]`` to ``scan_out[c]``
+   * - group
+     - group 0 to 3, clocked by stagger gate ``u_clock_control.u_stagger_<group>``
+   * - position
+     - 0 for the flop that ``scan_in[c]`` drives, counting toward ``scan_out[c]``
+   * - instance
+     - instance name as in the netlist, without escapes
+   * - cell
+     - cell name, an SDFHx1 of any threshold voltage
+   * - clock net
+     - net at the flop's clock pin at placement, before the clock tree (the stagger gate's output or a functional clock gate below it)
+
+The last flop of chain *c* drives ``scan_out[c]`` through buffers only.
+Lines that begin with ``#`` are comments and come before the flops: a title, one line for each chain, and the field names.
+A chain's line has the form ``# chain N: group G, scan_in[N] to scan_out[N], L flops``, where *L* is the number of flops of chain *N*.
+
+Estimates
+---------
+
+The memories' Liberty views are typical only, so every memory arc is derated by 10% on either side in place of the 5% of the cells, and memory setup checks take 10% more.
+Every timing figure with a memory arc, and the timing models of the views, rest on this estimate.
+
+Memory power for the IR analysis follows the specification (section "Floorplan"), 4 mW for each 2048x39, 5 mW for each 256x256 and 3 mW for each 256x128 memory in the functional workload and 0.2 mW each in shift.
+The sign-off adds to the Liberty power of each memory only the difference, because Liberty already gives 2.98 mW for each memory in the functional workload (run signoff-full2) and more than 0.2 mW in shift.
+The activity comes from simulation without cell delays, so glitch power is left out.
+The power and the IR drop are therefore estimates.
