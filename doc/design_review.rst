@@ -98,12 +98,12 @@ Budgets
      - high
      - Root buffer, stagger gate, 325 um of M5, functional gate and leaf buffer add up to 375 ps against the 350 ps insertion cap.
      - One functional gate level, a trunk on M6 and M7, LVT or SLVT clock cells, and a trial tree on the first placed netlist held to 320 ps.
-     - The clock tree stage and the project's insertion and skew script, in func and shift (runs 04 to 06; 290.0 ps in run 06).
+     - The clock tree stage and the project's insertion and skew script, in func and shift (runs 04 to 07; 290.1 ps and 73.9 ps of skew in run 07).
    * - B2
      - high
      - The 1,696 memory inputs need about 55 ps of hold, which would take the whole hold-buffer share if the memory clock arrives late.
      - The memory clock pins hang on the register tree at the registers' mean arrival, and HB delay cells are allowed for hold repair. They are not clocked 20 ps early, because that cost the accumulator inputs 48 ps of setup for no gain in hold (run 06).
-     - The project's hold-buffer share script on the routed layout (runs 04 to 06; 0.96% in run 06).
+     - The project's hold-buffer share script on the routed layout (runs 04 to 07; 1.34% in run 07).
    * - B3
      - medium
      - At aspect 1.3 the column between the memory banks would hold most of the cells at 79% density.

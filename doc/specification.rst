@@ -337,7 +337,7 @@ Floorplan
 
 The outline is a rectangle sized for 53% standard-cell utilization, which is standard-cell area (taps included, fill and decap not) over core area less macro area.
 The utilization of a routed layout must lie within 1.5 points of 53%.
-The routed cell area of the frozen RTL moves by a few percent from one layout to the next with repair and hold buffering (9,290 um2 with taps in run 05, 9,099 um2 in run 06), which is about one point, and a wider band would let a core pass that is visibly too large or too small for its cells.
+The routed cell area of the frozen RTL moves by a few percent from one layout to the next with repair and hold buffering (9,290 um2 with taps in run 05, 9,129 um2 in run 07), which is about one point, and a wider band would let a core pass that is visibly too large or too small for its cells.
 
 Synthesis gives 7,537 um2 of cells, and the scan flops take that to 8,342 um2.
 The routed cells and taps of the layout that froze the RTL came to 1.11 times the scan netlist (9,290 um2, run 05), so the core is 28,949 + 1.11 x 8,342 / 0.53 = 46,419 um2.
@@ -399,7 +399,7 @@ The aim is set 10 ps below the registers' mean on global routes, because the lon
 
 Clock nets that reach no register or memory clock pin form the trunk and are routed on M6 and M7.
 The trunk is given a rule of twice the width and spacing, but the router tapers every segment of those nets to the default width, so the trunk is routed at the default width of M6 and M7.
-That is enough for the limits: insertion is 290.0 ps against 350 ps and skew 73.6 ps against 80 ps over every ``clk`` sink with the derates, in func and shift (run 06).
+That is enough for the limits: insertion is 290.1 ps against 350 ps and skew 73.9 ps against 80 ps over every ``clk`` sink with the derates, in func and shift, and the sign-off's clock slew at the register pins is 27 ps against 60 ps (run 07).
 
 Budgets
 -------

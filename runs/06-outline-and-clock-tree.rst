@@ -142,3 +142,14 @@ A repair had removed the buffer of ``rst_n``, whose path is long in the test mod
 The IR feed points were those of the old outline, and are regenerated; ``make signoff`` now stops when they differ from the grid that it has built (27f633f).
 The shift hold miss on a stream input went away with the port buffers kept, and the ECO stage (09a0707) repairs hold to 5 ps wherever it is left.
 On the layout of commit e68e6d5, which the ECO stage leaves unchanged ("nothing to fix"), the whole sign-off of the functional variant (signoff-p) passed every check but the record, whose figures the outline moved, and that of the shift variant (signoff-p-shift) was run beside it.
+
+Worst paths of signoff-p, at SS for setup and FF for hold, with the time taken by the data path and the two clocks:
+
+.. code-block:: text
+
+   func, bist, capture  setup +5.3 ps   g_lane[1].u_cost_lane.part_sum_q[12] to sad[12]: data 838 ps in 22 cells, launch clock 288 ps, capture clock 242 ps
+   shift                setup +760.0 ps u_memory_bist.bist_fail[0] to u_tap_controller.status_shift[1]: data 147 ps in 3 cells, crossing bound 943 ps
+   func, bist           hold +10.3 ps   u_current_block.block_q[265] to g_lane[1].u_cost_lane.difference_q[377]: data 37 ps, launch clock 147 ps, capture clock 178 ps
+   capture, shift       removal +7.2 ps trst_n to u_tap_controller.status_shift[93]: data 49 ps through the port buffer and a delay cell, tck 58 and 68 ps
+
+The setup path is the adder tree of a cost lane and loses 46 ps to the later clock of its launching register; the worst hold is the TAP's reset removal in the test modes.

@@ -75,6 +75,21 @@ Clock figures are arrivals with the derates; the capture clock is counted from i
 
 The setup path is the cost lane's adder tree, which loses 46 ps to the later clock of its launching register.
 
+Clock tree
+----------
+
+Earliest and latest ``clk`` sinks of the release layout, with the derates, at the slow corner, listed from the sink back to the stagger gate:
+
+.. code-block:: text
+
+   earliest 216.2 ps  u_qp_output.difference[11]/CLK at (221.1, 5.1)
+            BUFx16f_SL <- ICGx3_SL <- BUFx16f_SL <- BUFx16f_SL <- BUFx16f_SL <- ICGx5_SL (stagger)
+   latest   290.1 ps  u_intake.top_half[113]/CLK at (76.2, 96.1)
+            ICGx3_SL <- BUFx8_SL <- BUFx12_SL <- BUFx12_SL <- BUFx16f_SL <- ICGx5_SL (stagger)
+
+Without the derates the gated sinks span 232.7 to 268.9 ps, the ungated 237.9 to 270.1 ps and the memories 245.5 to 267.6 ps.
+The latest sink is still one that a functional gate drives without a buffer, 6 ps inside the skew limit.
+
 Project scripts
 ---------------
 
@@ -98,7 +113,22 @@ Hand-off views
 ``make views`` wrote the GDS, LEF, Liberty and SPEF at SS and FF, the netlist, the SDC of each mode and the group and chain map, and ``make ir-views`` the IR results of both workloads in ``views/files/ir``.
 The drop maps (``ir_func.png``, ``ir_shift.png``) put the highest VSS drop of the functional workload in the strip under the west bank.
 
+Release bars
+------------
+
+With the record committed (f41716d), a clean checkout of f41716d rebuilt the views, whose routed DEF is the same file as that of the run at 3c2dece, and the release sign-off ran on it, one variant after the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS lookahead-func: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS lookahead-shift: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``record`` passes there, with every figure within 2% of ``runs/signoff.csv``.
+A first try ran the two release variants side by side, and the machine ran out of memory and ended both; nothing of that try is used.
+
 What was not run
 ----------------
 
-The release sign-off runs (``signoff run --release``) are recorded below once they have run.
+Every check of the sign-off ran in both variants.
+The antenna check has nothing to judge, because the kit has no antenna rules, and the levels check none, because no macro is a hardened block.
+The DRC deck leaves 65,574 markers in 16 rules that stock blocks break too, which the sign-off does not judge.

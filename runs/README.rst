@@ -81,7 +81,7 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 9,064
    * - `07 <07-release.rst>`_
      - 3c2dece
-     - release: make signoff from a clean checkout, both variants
+     - release: make signoff from a clean checkout at 3c2dece, release bars at f41716d, both variants
      - 47,488
      - +5.3
      - 0
