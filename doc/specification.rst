@@ -398,7 +398,7 @@ Clocking the memories 20 ps early cut the setup slack into the accumulator input
 The aim is set 10 ps below the registers' mean on global routes, because the long memory clock wires came out 3 to 30 ps later against the registers once routed and extracted.
 
 Clock nets that reach no register or memory clock pin form the trunk and are routed on M6 and M7.
-The trunk is given a rule of twice the width and spacing, but the router tapers every segment of those nets to the default width, so the trunk is routed at the default width of M6 and M7.
+The trunk is given a rule of twice the width and spacing, but the router tapers every M6 and M7 segment of those nets to the default width (2,761 of 2,761 in run 06), so the trunk is routed at the default width.
 That is enough for the limits: insertion is 290.1 ps against 350 ps and skew 73.9 ps against 80 ps over every ``clk`` sink with the derates, in func and shift, and the sign-off's clock slew at the register pins is 27 ps against 60 ps (run 07).
 
 Budgets
