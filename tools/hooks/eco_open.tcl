@@ -1,0 +1,2 @@
+# the router follows the edits of the functional change from here on
+follow_edits

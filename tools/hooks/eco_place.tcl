@@ -1,0 +1,2 @@
+# new and changed cells to free sites, their nets routed globally
+set ::eco_result [follow_edits]
