@@ -157,6 +157,11 @@ The output stream carries one beat for every block of a frame, in raster order, 
    * - 31:27
      - 0
 
+The offset is never positive.
+From release 1.1, a frame whose record holds an offset limit *M* > 0 (OFFSET_LIMIT[7:0], in 1/16 QP) streams every offset below -16 *M* as -16 *M*, and every other offset unchanged.
+With *M* = 0 the stream is that of release 1.0, beat for beat and cycle for cycle.
+For example, *M* = 0xFF limits the offsets to -4,080 (0xF010 in bits 15:0), and a saturated offset of -32,768 is then streamed as -4,080 too.
+
 ``out_tvalid`` is 0 while the ``clk`` domain is in reset.
 Once ``out_tvalid`` is 1, the beat stays unchanged until it is taken.
 A frame is streamed only when three later frames have been searched, or when an end-of-sequence request drains the window.
@@ -171,7 +176,7 @@ For a read, ``reg_rdata`` is valid in that cycle and 0 otherwise.
 The host may start the next transfer in the cycle after ``reg_ack`` by keeping ``reg_req`` at 1.
 ``reg_ack`` stays 0 while ``reg_rst_n`` is asserted or the port is leaving reset.
 
-Writes to FRAME_SIZE, REFRESH and STRENGTH are acknowledged within three ``reg_clk`` cycles, unless a configuration snapshot is in progress, in which case the write waits for the end of the snapshot.
+Writes to FRAME_SIZE, REFRESH, STRENGTH and OFFSET_LIMIT are acknowledged within three ``reg_clk`` cycles, unless a configuration snapshot is in progress, in which case the write waits for the end of the snapshot.
 A write to CONTROL and a read of STATUS, PERF_BLOCK or PERF_PROPAGATE cross into the ``clk`` domain and are acknowledged only once the ``clk`` domain has taken them.
 They wait while the ``clk`` domain is in reset.
 
@@ -191,8 +196,8 @@ Addresses are byte addresses. A read of an address that is not listed returns 0,
    * - 0x00
      - CAPABILITY
      - RO
-     - 0x0000_01LL
-     - [3:0] number of cost lanes *L*; [15:8] version, 1
+     - 0x0000_020\ *L*
+     - [3:0] number of cost lanes *L*; [15:8] version, 2 (1 in release 1.0)
    * - 0x04
      - FRAME_SIZE
      - RW
@@ -228,6 +233,11 @@ Addresses are byte addresses. A read of an address that is not listed returns 0,
      - RO
      - 0
      - [15:0] largest number of ``clk`` cycles between two consecutive blocks of one propagation pass
+   * - 0x20
+     - OFFSET_LIMIT
+     - RW
+     - 0x0000_0000
+     - [7:0] offset limit *M* in units of 1/16 QP, unsigned (0x20 is 2.0 QP); the streamed offset is never below -16 *M* in units of 1/256 QP. 0 leaves the offsets unlimited. Added in release 1.1.
 
 Read-only fields ignore writes, and unused bits read 0.
 A width outside 8 to 480 or a height outside 8 to 272 is taken as the nearest bound when a frame starts.
@@ -237,14 +247,21 @@ A write with both CONTROL bits clear is acknowledged without crossing.
 Configuration snapshot
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When the first beat of a frame reaches the intake, the ``clk`` domain takes a snapshot of FRAME_SIZE, REFRESH and STRENGTH before the beat is accepted, and keeps it as that frame's record.
+When the first beat of a frame reaches the intake, the ``clk`` domain takes a snapshot of FRAME_SIZE, REFRESH, STRENGTH and OFFSET_LIMIT before the beat is accepted, and keeps it as that frame's record.
 The frame's refresh column is *P* and its sweep enable is REFRESH[8] at the snapshot.
 After each snapshot *P* becomes *P* + 1, or 0 where *P* + 1 is ceil(*W*/8) or more, with *W* the FRAME_SIZE width clamped to 8 to 480.
-A register write and a snapshot that meet are ordered: a write acknowledged before the snapshot starts is in the snapshot, and a write that waits for it applies to the next frame.
+A register write and a snapshot that meet are ordered, as the ports show it:
+
+* a configuration write whose ``reg_ack`` ends before the first beat of a frame is presented (``cur_tvalid`` and ``cur_tuser`` at 1) is in that frame's record;
+* a configuration write whose ``reg_ack`` comes after that beat is accepted is not in it, and applies to the next frame;
+* a write between the two may fall on either side, but the writes in a record are always those up to some point in acknowledge order, so two writes (STRENGTH, then OFFSET_LIMIT) can be split by a snapshot and never taken in the reverse order;
+* a configuration write that meets a snapshot is acknowledged within 9 ``reg_clk`` cycles of its request, since the snapshot holds the registers for at most 5 ``reg_clk`` cycles at the clock rates of section "Clocks" of the specification.
 
 FRAME_SIZE is taken into a frame's record only when the window is empty.
 A frame that starts while the window holds frames keeps the size of the window, and STATUS[5] is then set while the size at that frame's snapshot differed from the window's.
 A new size therefore applies to the first frame after an end-of-sequence request has drained the window, or after a reset of ``clk``.
+Note that a frame whose snapshot was taken while its first beat was not yet accepted, when the end-of-sequence request is taken, belongs to the next sequence and keeps that snapshot, its size and offset limit included.
+To change the configuration for a new sequence, the host writes it before the first beat of the new sequence is presented.
 
 End of sequence
 ~~~~~~~~~~~~~~~
@@ -313,8 +330,8 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The search writes block *b* of the new frame into the oldest slot only after the output has read every block of the accumulator word of *b* (blocks 8 floor(*b*/8) to 8 floor(*b*/8) + 7), so a stall delays the search and never changes a result.
    * - End-of-sequence request and a frame start
      - A frame whose first beat was accepted before the request was taken belongs to the ending sequence. The intake takes no first beat from then until the window is empty.
-   * - Strength or refresh written during a frame
-     - The frame keeps the values of its own snapshot in every pass and in its output.
+   * - Strength, offset limit or refresh written during a frame
+     - The frame keeps the values of its own snapshot in every pass and in its output, also while the window is drained.
    * - BIST start and functional traffic
      - BIST takes every memory. A start is acted on only while ``test_mode`` is 0, and never by a reset of ``clk`` alone.
 
@@ -331,10 +348,10 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - Effect of this reset alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Empties the window, drops a frame in progress and every pass, clears the format error, the performance figures and the BIST results. ``cur_tready``, ``ref_tready`` and ``out_tvalid`` are 0 from the assertion until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values.
+     - Empties the window, drops a frame in progress and every pass, clears the format error, the performance figures and the BIST results. ``cur_tready``, ``ref_tready`` and ``out_tvalid`` are 0 from the assertion until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values, OFFSET_LIMIT among them. A snapshot that the ``reg_clk`` side has already seen is completed there, so REFRESH *P* can still advance although the frame is dropped.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - Returns every register to its reset value and abandons a transfer in progress without an acknowledge. A snapshot that the ``clk`` domain has started completes with the reset values. Frames already started keep their records.
+     - Returns every register to its reset value and abandons a transfer in progress without an acknowledge. A snapshot that the ``clk`` domain has started takes either every register's value from before the reset or every reset value, never a mix. Frames already started keep their records.
    * - ``trst_n``
      - 10 ns, ``tck`` may be stopped
      - Puts the TAP into Test-Logic-Reset and clears the start bit. A BIST run already started finishes, and its results stay readable.

@@ -160,7 +160,10 @@ For *v* >= 1, with *e* = floor(log2 *v*), *f* = ((*v* << 16) >> *e*) & 0xFFFF, *
 
 with *Tb* = 0, 22, 44, 63, 82, 100, 118, 134, 150, 165, 179, 193, 207, 220, 232, 244, 256 (*Tb* [*k*] = round(256 log2(1 + *k* / 16))).
 
-A frame is streamed with the strength, size and refresh column of its own record, never the current registers.
+From release 1.1, with *M* the frame's offset limit (OFFSET_LIMIT[7:0]) and *M* > 0, an offset below -16 *M* is streamed as -16 *M*.
+*M* = 0 leaves the offset as above.
+
+A frame is streamed with the strength, offset limit, size and refresh column of its own record, never the current registers.
 
 Sequencing
 ~~~~~~~~~~
@@ -168,7 +171,7 @@ Sequencing
 The search of a frame starts once its first block row is in place, no chain is running, and its slot is free or is the oldest frame's slot being streamed.
 In the second case it writes block *b* only after the output has read every block of the accumulator word of *b*, and it clears that word with the first block of the word, so a stalled ``out_tready`` delays the search and never changes a result.
 The accumulator word of *b* is cleared when block 8 floor(*b* / 8) is written, so every word of a frame of any size is cleared during its search.
-A frame's record (size, refresh column, sweep enable and strength) is taken at its first beat and held apart from the slot records until the frame's search starts, because the slot still belongs to the frame being streamed.
+A frame's record (size, refresh column, sweep enable, strength and, from release 1.1, offset limit) is taken at its first beat and held apart from the slot records until the frame's search starts, because the slot still belongs to the frame being streamed.
 
 While fewer than four frames have been searched, no chain runs and nothing is streamed.
 An end-of-sequence request, once every started frame is searched, drains the window: for a window of *n* frames, a chain of *n* - 1 passes runs and the oldest frame is streamed, until the window is empty.
@@ -446,3 +449,65 @@ A later change of the RTL needs a reason from a sign-off report, a review or a f
 
 At the frozen RTL the routed cells and taps take 9,290 um2 (run 05), so 53% standard-cell utilization gives a core of 28,949 + 9,290 / 0.53 = 46,480 um2.
 The outline in section "Floorplan" is sized from the same figures.
+
+Release 1.1 engineering change
+------------------------------
+
+Release 1.1 adds the offset limit (OFFSET_LIMIT in the interface document) as a functional change of the signed-off release 1.0 layout.
+The RTL, testbench, memory models, scripts and constraints of release 1.0 stay as they are, so that ``make`` still rebuilds the 1.0 database and its sign-off still passes.
+The RTL, model, testbench and test-case changes are one patch in ``eco/``, which make applies to a copy of the sources under ``build/``.
+
+Logic
+~~~~~
+
+The limit travels with the strength, register for register, so it takes the same snapshot, record and slot order and the same clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - New registers
+     - Loaded when
+   * - register port, ``reg_clk``
+     - ``offset_limit`` (8), reset 0
+     - an acknowledged write to 0x20 outside a snapshot
+   * - register port, ``clk``
+     - ``snap_offset_limit`` (8)
+     - the snapshot, with ``snap_strength``
+   * - intake
+     - ``snapshot_offset_limit`` (8), ``record_offset_limit`` (8)
+     - with ``snapshot_strength`` and ``record_strength``
+   * - propagation
+     - ``pending_offset_limit`` (8), ``slot_offset_limit`` (4 x 8)
+     - with ``pending_strength`` and ``slot_strength``
+   * - output
+     - ``offset_limit`` (8)
+     - at the stream start, with ``strength``
+
+The output unit compares the scaled value *S* x *d* >> 4 (17 bits, before negation) with 16 *M* and streams -16 *M* where *M* > 0 and the scaled value is larger.
+The comparison sits beside the negation, between the ``scaled`` register and the output and skid registers, so the pipeline keeps its nine stages and the stream its timing.
+Registers whose next state changes are the 80 new ones, the output and skid offsets (32), the read data (address 0x20 and the version) and the acknowledge (a write to 0x20 is a configuration write).
+
+Layout
+~~~~~~
+
+1. The patched RTL is synthesized with the release 1.0 script and settings.
+2. The release 1.0 final database takes the new netlist's logic for the changed registers: every register whose cone differs is given the new cone, register names match, and cells that no longer drive anything are removed.
+3. Every start cell keeps its place and orientation. New cells are placed at the centre of the cells they connect to and legalized into free sites with every start cell locked.
+4. Each new flop is a scan flop and is clocked by the gate (or group copy of the gate) that clocks its strength counterpart, nearest to it. The reg-side limit register gets the clock gate that synthesis gives it, on the ``reg_clk`` leaf net of the STRENGTH register's gate, in scan group 0 like every register port flop.
+5. A new flop joins the chain of its group whose flops lie nearest, between the two neighbours that add the least wire, and no chain grows by more than 5% over the shortest.
+6. Only the nets whose pins changed are routed again, incrementally. Fill, extraction and the release 1.0 repair stage follow, and then the release 1.0 final stage and views on the ECO database.
+
+Risks
+~~~~~
+
+The new sinks sit behind functional gates, so their loads add insertion delay on branches that the tree did not balance for them.
+Release 1.0 has 6 ps of skew margin, and its latest sink is a gate that drives its flops without a buffer.
+Every gate that takes new flops is reported with its sinks and arrival before and after, and a gate whose branch becomes the latest is sized up or buffered until skew is back under 80 ps.
+The search logic's column and the strip under the current row memory are the fullest parts of the die (63 to 67% at placement), while the output and propagation logic lie in the east half of the strip.
+
+Sign-off
+~~~~~~~~
+
+The ECO has its own configuration, ``lookahead-eco-func`` and ``lookahead-eco-shift``, with the locked limits unchanged, the resynthesized netlist as the equivalence reference, and a frozen table that starts from the release 1.0 database and keeps ports, pins, pin order, outline, placement and the clock tree (new sinks and gates listed with their reason).
+Its targets bound the cells added, the start cells moved (none) and the nets rerouted, from the size of the patch's cones.
