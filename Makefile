@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: views
+all: views eco-views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -171,6 +171,128 @@ $(VIEWS_DIR)/stamp.done: $(VIEWS_DIR)/stamp
 	@ls $(VIEWS_DIR)/files
 	@touch $@
 
+# release 1.1: the offset limit as a functional change of the release 1.0 layout
+# The patch in eco/ applies to a copy of the sources, which is synthesized with the release script.
+# The cones of the registers that the change names or adds go into the final database of release 1.0,
+# whose scripts and constraints stay as they are, and the repair and final stages of 1.0 follow.
+ECO_BUILD := $(BUILD)/v1.1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/offset_limit.patch
+ECO_DESIGN_JSON := eco/design.json
+ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
+ECO_SOURCES := $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/*.py) $(shell find tests/cases -type f)
+ECO_SEEDS := offset_limit strength
+
+.PHONY: eco-sources eco-synth eco-patch eco-repair eco-final eco-views
+eco-sources: $(ECO_SRC)/applied
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+eco-patch: $(ECO_BUILD)/patch/patch.odb
+eco-repair: $(ECO_BUILD)/eco/eco.odb
+eco-final: $(ECO_BUILD)/final/$(TOP).gds
+eco-views: $(ECO_BUILD)/views/stamp.done
+
+# patched sources, with the cases that the patched generator gives
+$(ECO_SRC)/stamp: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	$(call stamp,$(TOP))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/stamp
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	@cp -r rtl tb model tests $(ECO_SRC)/
+	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	@touch $@
+
+# synthesis of the patched RTL, with the release script and constraints
+$(ECO_BUILD)/synth/stamp: $(ECO_SRC)/applied $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_DESIGN_JSON) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(TOP))
+
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/stamp
+	@rm -rf $(ECO_BUILD)/synth/stages
+	$(call logged,env DESIGN_TOP=$(TOP) RTL_FILES="$(ECO_RTL)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(ECO_BUILD)/synth THREADS=$(THREADS) $(SYNTH_RUN),$(ECO_BUILD)/synth/synth.log)
+	@grep -E '$(SYNTH_SUMMARY)' $(ECO_BUILD)/synth/synth.log || true
+
+# cones: the release netlist's endpoints by the logic behind them, then those of the new netlist that
+# are new or named in eco/changed_registers, with their cones
+cones = env NETLIST=$(1) DESIGN_TOP=$(TOP) SDC_FILE=$(FLOW_SDC) STAGE_DIR=$(ECO_BUILD)/cones $(2) $(PNR_RUN) flow/eco_cones.tcl
+
+$(ECO_BUILD)/cones/stamp: $(BUILD)/synth/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v eco/changed_registers flow/eco_cones.tcl $(SETUP) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO_BUILD)/cones/cones.tcl: $(ECO_BUILD)/cones/stamp
+	$(call logged,$(call cones,$(BUILD)/synth/$(TOP).v,CONES_OUT=$(ECO_BUILD)/cones/base.tcl),$(ECO_BUILD)/cones/base.log)
+	$(call logged,$(call cones,$(ECO_BUILD)/synth/$(TOP).v,CONES_OUT=$@ CONES_BASE=$(ECO_BUILD)/cones/base.tcl \
+		CONES_SCOPE=eco/changed_registers CONES_REPORT=$(ECO_BUILD)/cones/cones.txt),$(ECO_BUILD)/cones/cones.log)
+	@tail -1 $(ECO_BUILD)/cones/cones.log
+
+# the cones in the release database, placed, scanned and routed incrementally
+# The stage runs on four threads whatever THREADS is, so that its result does not change with it.
+ECO_PATCH_SETUP_MARGIN ?= 20
+
+$(ECO_BUILD)/patch/stamp: $(BUILD)/final/final.odb $(ECO_BUILD)/cones/cones.tcl flow/eco_patch.tcl $(SETUP) $(SDC_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_SEEDS) $(ECO_PATCH_SETUP_MARGIN))
+
+$(ECO_BUILD)/patch/patch.odb: private override THREADS = 4
+$(ECO_BUILD)/patch/patch.odb: $(ECO_BUILD)/patch/stamp
+	@rm -rf $(ECO_BUILD)/patch/reports
+	$(call logged,env STAGE_DIR=$(ECO_BUILD)/patch DESIGN_TOP=$(TOP) SDC_FILE=$(FLOW_SDC) INPUT_DB=$(BUILD)/final/final.odb \
+		ECO_CONES=$(ECO_BUILD)/cones/cones.tcl ECO_SEEDS="$(ECO_SEEDS)" ECO_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN) CORNERS="slow fast" \
+		$(PNR_RUN) flow/eco_patch.tcl,$(ECO_BUILD)/patch/patch.log)
+	@grep -E '^(chains|placed|repaired|routed|cells|router)' $(ECO_BUILD)/patch/reports/patch.txt
+
+$(ECO_BUILD)/patch/scan_chains.tsv: $(ECO_BUILD)/patch/patch.odb ;
+
+# the release repair stage on the patched layout
+$(ECO_BUILD)/eco/stamp: $(ECO_BUILD)/patch/patch.odb flow/eco.tcl flow/final_timing.tcl flow/clock_report.tcl $(SETUP) $(SDC_FILES) \
+		$(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(ECO_BUILD)/eco/eco.odb: private override THREADS = 4
+$(ECO_BUILD)/eco/eco.odb: $(ECO_BUILD)/eco/stamp
+	@rm -rf $(ECO_BUILD)/eco/reports $(ECO_BUILD)/eco/*.log $(ECO_BUILD)/eco/repair_*
+	$(call logged,$(call layout,eco,INPUT_DB=$(ECO_BUILD)/patch/patch.odb CORNERS="slow fast" STAGE_DIR=$(ECO_BUILD)/eco \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)),$(ECO_BUILD)/eco/eco.log)
+	@if grep -E '$(STEP_LOG_FAULTS)' $(ECO_BUILD)/eco/*.log; then echo "$(ECO_BUILD)/eco: a constraint names nothing or fails"; exit 1; fi
+	@cat $(ECO_BUILD)/eco/reports/eco.txt
+
+# final layout, netlist and parasitics, timing, the merged GDS and a picture, as for release 1.0
+eco_final_timing = env INPUT_DB=$(ECO_BUILD)/final/final.odb SPEF=$(ECO_BUILD)/final/$(TOP).spef MODE=$(1) MODE_SDC=constraints/$(1).sdc \
+	CORNERS=$(2) REPORT=$(ECO_BUILD)/final/reports/timing_$(1)_$(2).txt STAGE_DIR=$(ECO_BUILD)/final $(PNR_RUN) flow/final_timing.tcl
+
+$(ECO_BUILD)/final/stamp: $(ECO_BUILD)/eco/eco.odb flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl flow/merge_gds.py \
+		flow/layout_image.py $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/stamp
+	$(call logged,$(call layout,final,INPUT_DB=$(ECO_BUILD)/eco/eco.odb STAGE_DIR=$(ECO_BUILD)/final),$(ECO_BUILD)/final/final.log)
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call logged,$(call eco_final_timing,$(mode),$(corner)),$(ECO_BUILD)/final/timing_$(mode)_$(corner).log)$(newline)))
+	$(foreach mode,func shift,$(call logged,$(call clock_report,$(ECO_BUILD)/final/final.odb,$(mode),$(ECO_BUILD)/final/reports/clock_$(mode).txt,SPEF=$(ECO_BUILD)/final/$(TOP).spef),$(ECO_BUILD)/final/clock_$(mode).log)$(newline))
+	$(call logged,klayout -zz -r flow/layout_image.py -rd design=$(abspath $(ECO_BUILD)/final/$(TOP).def) \
+		-rd lefs="$(KIT_LEFS)" -rd added=$(abspath $(ECO_BUILD)/patch/reports/added_cells.txt) \
+		-rd out=$(abspath $(ECO_BUILD)/final/layout.png),$(ECO_BUILD)/final/layout_image.log)
+	$(call logged,klayout -zz -r flow/merge_gds.py -rd design=$(abspath $(ECO_BUILD)/final/$(TOP).def) \
+		-rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+		-rd top=$(TOP) -rd empty='fakeram.*' -rd out=$(abspath $@),$(ECO_BUILD)/final/merge_gds.log)
+	@cat $(ECO_BUILD)/final/reports/cells.txt $(foreach mode,$(MODES),$(foreach corner,slow fast,$(ECO_BUILD)/final/reports/timing_$(mode)_$(corner).txt)) \
+		$(ECO_BUILD)/final/reports/clock_func.txt $(ECO_BUILD)/final/reports/clock_shift.txt
+
+# hand-off views of release 1.1, beside those of release 1.0
+ECO_VIEWS := $(ECO_BUILD)/views
+
+$(ECO_VIEWS)/stamp: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/patch/scan_chains.tsv flow/views.tcl flow/views_sdc.tcl $(SETUP) \
+		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(ECO_VIEWS)/stamp.done: $(ECO_VIEWS)/stamp
+	@rm -rf $(ECO_VIEWS)/files && mkdir -p $(ECO_VIEWS)/files
+	$(foreach corner,slow fast,$(call logged,env INPUT_DB=$(ECO_BUILD)/final/final.odb CORNERS=$(corner) VIEWS_DIR=$(ECO_VIEWS)/files \
+		DESIGN_TOP=$(TOP) STAGE_DIR=$(ECO_VIEWS) $(PNR_RUN) flow/views.tcl,$(ECO_VIEWS)/views_$(corner).log)$(newline))
+	$(foreach mode,$(MODES),$(call logged,env INPUT_DB=$(ECO_BUILD)/final/final.odb SPEF=$(ECO_BUILD)/final/$(TOP).spef MODE=$(mode) \
+		MODE_SDC=constraints/$(mode).sdc VIEWS_DIR=$(ECO_VIEWS)/files DESIGN_TOP=$(TOP) STAGE_DIR=$(ECO_VIEWS) \
+		$(PNR_RUN) flow/views_sdc.tcl,$(ECO_VIEWS)/sdc_$(mode).log)$(newline))
+	@cp $(ECO_BUILD)/final/$(TOP).v $(ECO_BUILD)/final/$(TOP).gds $(ECO_VIEWS)/files/
+	@cp $(ECO_BUILD)/patch/scan_chains.tsv $(ECO_VIEWS)/files/$(TOP)_scan_chains.tsv
+	@ls $(ECO_VIEWS)/files
+	@touch $@
+
 # IR drop of both workloads from the sign-off's own output, for the hand-off views
 # The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders
 # are named from there.
@@ -215,25 +337,52 @@ equivalence: $(EQUIV_DIR)/passed
 # of the placed constraints and taps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-ci: ci-flow
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
+ci: ci-flow eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
-# whole sign-off of both workload variants, the project's own scripts and the IR views; outside CI
+# whole sign-off of both workload variants of both releases, the project's own scripts on both layouts
+# and the IR views; outside CI
 # Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: views
+ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final/$(TOP).v CHECK_DEF=$(ECO_BUILD)/final/$(TOP).def CHECK_DB=$(ECO_BUILD)/final/final.odb \
+	CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS=$(ECO_BUILD)/checks
+.PHONY: signoff eco-checks eco-ir-views
+signoff: views eco-views
 	@python3 signoff/scripts/bump_sources.py $(BUILD)/pdn/bumps.txt > $(BUILD)/pdn/bumps.toml
 	@cmp -s $(BUILD)/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
 		$(BUILD)/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }
+	@python3 signoff/scripts/frozen_except.py $(ECO_BUILD)/patch/reports/frozen_changes.txt > $(ECO_BUILD)/patch/eco_frozen.toml
+	@cmp -s $(ECO_BUILD)/patch/eco_frozen.toml signoff/eco_frozen.toml || { echo "signoff/eco_frozen.toml does not match \
+		the changes of $(ECO_BUILD)/patch; regenerate it with signoff/scripts/frozen_except.py"; exit 1; }
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory ir-views || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-ir-views || status=1; \
 	exit $$status
+
+# the project's own scripts on the layout of release 1.1, with the floorplan and scan check of its
+# database and chain map
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	env INPUT_DB=$(ECO_BUILD)/final/final.odb FLOORPLAN_REPORT=$(BUILD)/floorplan/floorplan.txt STAGE_DIR=$(ECO_BUILD)/patch \
+		$(PNR_RUN) flow/check_floorplan.tcl > $(ECO_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(met |MISS)|^floorplan check' $(ECO_BUILD)/final/check_floorplan.log; \
+	exit $$status
+
+eco-ir-views:
+	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-eco-func IR_RUN_SHIFT=build/signoff/$(TOP)-eco-shift \
+		IR_VIEWS_DIR=$(ECO_VIEWS)/files/ir
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place cts route eco final views equivalence)

@@ -4,6 +4,7 @@ import sys
 import pya
 
 # Called as klayout -zz -r flow/layout_image.py -rd design=DEF -rd lefs="..." -rd out=PNG [-rd width=PIXELS]
+# [-rd added=FILE], where FILE lists cells to mark, one name a line as the DEF gives it
 
 # memories by role
 roles = {f"u_band_{index}": f"band {index}" for index in range(3)}
@@ -266,6 +267,16 @@ styles = []
 advance = 0.85
 captions = ["die and core outline", "memory"] + [f"{caption} cells" for _, _, caption in units]
 captions += [region_caption, "clock trunk from clk", f"stagger gates ({len(staggers)})", "memory clock feed"]
+
+# cells of a change, marked over the rest
+added_cells = []
+if "added" in globals():
+    with open(added) as listing:
+        added_cells = [line.split()[0] for line in listing if line.strip()]
+    missing = [name for name in added_cells if name not in components]
+    if missing:
+        fail(f"{len(missing)} marked cells are not in the design, such as {missing[0]}")
+    captions.append(f"cells added in release 1.1 ({len(added_cells)})")
 legend_rows = (len(captions) + 1) // 2
 first_caption = advance * max(len(caption) for caption in captions[:legend_rows])
 second_caption = advance * max(len(caption) for caption in captions[legend_rows:])
@@ -340,6 +351,10 @@ for instance in staggers:
 clock_pin = pins.get("clk")
 if clock_pin:
     insert(trunk_layer, pya.DBox(clock_pin, clock_pin).enlarged(3 * line))
+added_layer = layer(0xe0007f)
+for instance in added_cells:
+    centre = placed_box(instance).center()
+    insert(added_layer, pya.DBox(centre, centre).enlarged(2 * line))
 
 # labels
 # The font draws a dot at each text origin in the layer's frame colour, so every text layer takes the
@@ -404,6 +419,7 @@ def mark(box):
 keys = [outline, lambda box: insert(memory_layer, box)]
 keys += [lambda box, unit=unit: insert(density_layers[unit][1], box) for unit, _, _ in units]
 keys += [lambda box: insert(region_layer, box), bar(trunk_layer), mark, bar(feed_layer)]
+keys += [lambda box: insert(added_layer, pya.DBox(box.center(), box.center()).enlarged(2.5 * line))]
 pitch = 1.8 * text_size
 legend_top = die.bottom - 1.5 * text_size
 second_column = die.left + (2.8 + first_caption + 3) * text_size
