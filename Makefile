@@ -199,6 +199,8 @@ $(ECO_SRC)/applied: $(ECO_SRC)/stamp
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
 	@cp -r rtl tb model tests $(ECO_SRC)/
 	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	@rm -rf $(ECO_SRC)/tests/cases
+	@cd $(ECO_SRC) && python3 -B tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
 	@touch $@
 
 # synthesis of the patched RTL, with the release script and constraints
