@@ -341,9 +341,21 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
-ci: ci-flow eco-sources
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
+# The bench, mutants and coverage of release 1.1 run on the patched sources beside the flow, and their
+# output follows at the end.
+.PHONY: eco-function
+ci:
+	@mkdir -p $(BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory eco-function > $(BUILD)/eco_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def || status=1; \
+	wait $$function || status=1; \
+	cat $(BUILD)/eco_function.log; \
+	exit $$status
+
+eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
 # whole sign-off of both workload variants of both releases, the project's own scripts on both layouts
