@@ -152,3 +152,95 @@ Second reading
      - A BIST start left at 1 is seen again after a reset of ``clk`` alone, and BIST takes the memories under live traffic.
      - The start synchronizer is not reset by ``rst_n``, and after that reset a start is accepted only once the synchronized start has been seen at 0.
      - ``+test=bist``: start left at 1, then ``rst_n`` alone, STATUS[6] stays 0, and the planted fault ``bist_restart``.
+
+Release 1.1 change
+------------------
+
+The plan of the offset limit change (specification, section "Release 1.1 engineering change") and the interface text of OFFSET_LIMIT were read before the RTL change by a reviewer who had no part in either, working from the requirements, the interface document and the plan.
+The findings E1 to E15 follow, with the fix that was taken and the test, run or planted fault that covers each.
+The cases named in the last column run inside the bench runs given in tb/README.rst, after the release 1.0 cases of the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A write that meets a snapshot was ordered by "the snapshot starts", which no port shows. Two writes in a row (STRENGTH, then OFFSET_LIMIT) can be split by a snapshot, and a waiting write had no bound.
+     - The interface states the order on port events: a write whose acknowledge ends before the first beat is presented is in the record, one acknowledged after the beat is taken is not, the record holds a prefix of the writes in acknowledge order, and a waiting write is acknowledged within 9 ``reg_clk`` cycles.
+     - ``limit_snapshot``: writes acknowledged before the first beat and writes raised 14 ns after it, each frame's offsets checked and the waiting latency printed; the planted fault ``limit_not_frozen``.
+   * - E2
+     - high
+     - ``reg_rst_n`` during a snapshot: the record keeps the values from before the reset once the ``clk`` side has taken them, against "completes with the reset values".
+     - The Resets table says that the snapshot takes either every old value or every reset value, never a mix.
+     - ``limit_resets``: ``reg_rst_n`` alone with a limit set, frames already started stream at their limit and later frames are unlimited. The sweep of the reset over each cycle of the snapshot was not added (listed in tb/README.rst).
+   * - E3
+     - high
+     - STRENGTH is written in the default branch of the address decode, so 0x20 added as a configuration write without its own branch writes STRENGTH, and 0x20 left out of the configuration writes is taken during a snapshot.
+     - STRENGTH and OFFSET_LIMIT have their own branches and the default writes nothing. 0x20 is a configuration write, in the read multiplexer, and CAPABILITY gives version 2.
+     - ``limit_registers``: read-back, field mask, neighbours and CAPABILITY; the planted faults ``limit_writes_strength`` and ``limit_not_frozen``.
+   * - E4
+     - medium
+     - A frame whose snapshot is taken before an end-of-sequence request is taken, but whose first beat is accepted after it, starts the next sequence with the old limit and size.
+     - The interface says so, and tells the host to write a new sequence's configuration before its first beat is presented. The RTL of release 1.0 stays as it is.
+     - ``limit_drain``: four frames drained with their own limits and the next sequence at its own. The race itself has no case.
+   * - E5
+     - high
+     - A slot is refilled one cycle after ``stream_start``, so the output must take the limit at the stream start and nowhere else.
+     - The output unit registers the limit at ``stream_start`` beside the strength, and compares with that register.
+     - ``limit_drain`` and ``limit_midwrite``: each frame with its own limit while the next is searched into its slot; the planted faults ``limit_from_slot`` and ``limit_from_register``.
+   * - E6
+     - medium
+     - The register map gave the limit "in QP with four fraction bits", which reads as 16 times smaller than the output rule, and CAPABILITY's reset value was written as 0x0000_02LL.
+     - The map gives *M* in units of 1/16 QP with an example, the output rule -16 *M* in 1/256 QP, and CAPABILITY as 0x0000_020\ *L*.
+     - ``limit_edges``: limits of 1, 0x80 and 255 against the model.
+   * - E7
+     - medium
+     - The clamp boundary (an offset of exactly -16 *M*), the *M* = 0 guard, an unsigned *M*, a saturated offset and *M* = 0 being release 1.0 cycle for cycle.
+     - The comparison is made on the scaled value before negation, unsigned, only for *M* > 0, beside the negation, so the nine pipeline stages stay. A greater-or-equal mutant of the comparison changes no output, which the mutant check proves and replaces.
+     - ``limit_edges``: offsets at the limit and one above and below, saturated offsets with limits of 0, 1 and 255; every release 1.0 case at *M* = 0 in all twelve runs.
+   * - E8
+     - medium
+     - Each reset alone with a limit set. ``rst_n`` during a snapshot can still advance REFRESH *P* on the ``reg_clk`` side.
+     - The Resets table says what each reset does to OFFSET_LIMIT and the records, and that *P* can advance.
+     - ``limit_resets``: ``rst_n``, ``reg_rst_n`` and ``trst_n`` each alone with a limit set.
+   * - E9
+     - high
+     - The change does not run the clock tree stage again, so a new clock gate would stay ICGx1, and the new flops' scan enable would load the ``scan_en`` port net instead of its tree.
+     - No new gate is needed: every new register joins the gate, group copy or ``reg_clk`` leaf net of its strength counterpart. A new gate would take the size of a peer gate on its clock. The new flops take the scan enable net of their siblings.
+     - Patch report (runs/08): 80 registers on release clock nets, 0 gates added; the floorplan and scan check finds 0 scan flops or clock gates off the scan enable tree; chain flush on the final netlist.
+   * - E10
+     - high
+     - 48 of the 80 new flops lie together in the east strip, and a "nearest chain" rule could put them on one chain, past 5%.
+     - A new flop goes into the chain of its group whose neighbours add the least scan wire among the chains that are still 3 flops or more under 1.05 times the shortest. The register port flops go next to the STRENGTH flops, and no flop goes at a chain's end.
+     - Floorplan and scan check on the release 1.1 database: chains of 689 to 720 flops, 0 flops on a chain of another group; chain flush through every chain.
+   * - E11
+     - medium
+     - The group and chain map is written at placement, and each new flop changes the lengths and the inversion parity after it.
+     - The change traces the chains from each scan input in its database and writes the map again, which the views hand off and the chain flush and reset checks read.
+     - ``make eco-checks``: chain flush and netlist reset with the new map; the floorplan and scan check compares the map with the traced chains (0 differ).
+   * - E12
+     - high
+     - The latest sink of release 1.0 is 6 ps inside the skew limit behind a gate without a buffer, and the new flops load gates like it by 24 to 40%.
+     - Each new flop takes the copy of its counterpart's gate nearest to it. Had a gate become the latest sink, a copy of it for the new flops was the fix, since a resized release gate breaks the frozen clock tree.
+     - ``make eco-checks`` clocks: insertion 290.2 ps and skew 73.7 ps in func and shift, the same latest and earliest sinks as release 1.0.
+   * - E13
+     - medium
+     - The centre of connected cells is undefined for chains of new cells, and it can land them in the fullest regions.
+     - New registers start beside their strength counterparts, the other new cells at the centre of their placed neighbours, and every start cell is locked while they are legalized.
+     - Patch report: 0 start cells moved, 505 of 518 new cells in the strip; the floorplan check's utilization and halos.
+   * - E14
+     - medium
+     - The crossings list lacks the new register, there is no fault for the limit, and a structural compare of the two netlists would replace far more cones than the change needs.
+     - The ECO configuration lists ``offset_limit`` with the qualified configuration, adds four planted faults, and its rtl check compares with the patched RTL. The changed registers are the new ones and those in eco/changed_registers, and the equivalence check of the final netlist with the new netlist shows that the list is complete.
+     - ECO sign-off: crossings, equiv, rtl and faults.
+   * - E15
+     - medium
+     - What the bench must check for each rule that release 1.1 touches.
+     - The bench adds the cases in the last column of this table.
+     - tb/README.rst, section "Offset limit".

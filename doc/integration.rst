@@ -37,6 +37,31 @@ Hand-off views
 The memories are empty cells in the GDS, because the kit has no layout for them.
 The timing models cover the functional mode only, and the test modes are covered by their SDC files.
 
+Release 1.1 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the offset limit register (OFFSET_LIMIT, interface specification) as a change of the release 1.0 layout.
+``make eco-views`` writes its views, with the same file names, into ``v1.1/views/files`` in the build folder, beside those of release 1.0, and ``make eco-ir-views`` adds its IR drop there.
+The outline, the pins and their layers, the power grid, the memories, the constraints of every mode and the clock ports are those of release 1.0, so a chip that places release 1.0 takes release 1.1 with new views and no floorplan change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change from release 1.0
+   * - ``lookahead.lef``
+     - none in the outline and pins
+   * - ``lookahead.gds``, ``lookahead.v``, ``lookahead_slow.spef``, ``lookahead_fast.spef``
+     - 518 cells added and 164 removed, all in the core, with no start cell moved
+   * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
+     - written again from the release 1.1 layout; the port budgets and the clock arrivals of release 1.0 hold (clk insertion delay 290.2 ps, skew 73.7 ps)
+   * - ``lookahead_func.sdc`` and the other modes
+     - none
+   * - ``lookahead_scan_chains.tsv``
+     - 80 more scan flops, chains of 689 to 720 flops, traced from the release 1.1 database; the scan ports and groups are those of release 1.0
+   * - ``ir/``
+     - the drop of both workloads on the release 1.1 layout
+
 Outline
 -------
 
@@ -417,6 +442,7 @@ In capture every group takes every ``clk`` edge.
 In shift ``clk`` runs at 2.5 ns and each group takes one rising edge in four, through its stagger gate, group *g* on edge *g* of every four.
 The phase ring that selects the group is loaded with group 0 on every ``clk`` edge while ``scan_en`` is 0, so the first rising edge after ``scan_en`` rises clocks group 0, as long as ``clk`` had an edge with ``scan_en`` at 0 before it.
 Every chain therefore shifts one bit in four ``clk`` cycles (10 ns), and loading a chain of 690 flops takes 2,760 cycles.
+Release 1.1 has 11,115 scan flops in chains of 689 to 720 flops, and its longest chain takes 2,880 cycles.
 ``scan_out[c]`` changes only after the edge of its chain's group.
 The chain flush test changes every ``scan_in`` together once in four edges, after the edge of group 3.
 

@@ -494,8 +494,8 @@ Layout
 1. The patched RTL is synthesized with the release 1.0 script and settings.
 2. The release 1.0 final database takes the new netlist's logic for the changed registers: every register whose cone differs is given the new cone, register names match, and cells that no longer drive anything are removed.
 3. Every start cell keeps its place and orientation. New cells are placed at the centre of the cells they connect to and legalized into free sites with every start cell locked.
-4. Each new flop is a scan flop and is clocked by the gate (or group copy of the gate) that clocks its strength counterpart, nearest to it. The reg-side limit register gets the clock gate that synthesis gives it, on the ``reg_clk`` leaf net of the STRENGTH register's gate, in scan group 0 like every register port flop.
-5. A new flop joins the chain of its group whose flops lie nearest, between the two neighbours that add the least wire, and no chain grows by more than 5% over the shortest.
+4. Each new flop is a scan flop on the scan enable net of its siblings, and is clocked by the gate, group copy of the gate or leaf net of the release registers that share its gate in the new netlist, the one nearest to it. The register port's limit register is not gated, as STRENGTH is not, and stays in scan group 0 like every register port flop. A new gate, where a change needs one, takes the size, clock and test enable of a peer gate on its clock.
+5. A new flop joins the chain of its group, between the two neighbours that add the least wire, among the chains that stay at least three flops under 1.05 times the shortest. No new flop goes at a chain's end.
 6. Only the nets whose pins changed are routed again, incrementally. Fill, extraction and the release 1.0 repair stage follow, and then the release 1.0 final stage and views on the ECO database.
 
 Risks
@@ -503,11 +503,59 @@ Risks
 
 The new sinks sit behind functional gates, so their loads add insertion delay on branches that the tree did not balance for them.
 Release 1.0 has 6 ps of skew margin, and its latest sink is a gate that drives its flops without a buffer.
-Every gate that takes new flops is reported with its sinks and arrival before and after, and a gate whose branch becomes the latest is sized up or buffered until skew is back under 80 ps.
+The repair stage and ``make check-clocks`` give the insertion delay, the skew and the earliest and latest sinks of the patched layout in func and shift. A gate whose branch became the latest would get a copy of itself for the new flops, since a resized or buffered release gate changes the frozen clock tree.
 The search logic's column and the strip under the current row memory are the fullest parts of the die (63 to 67% at placement), while the output and propagation logic lie in the east half of the strip.
+
+Result
+~~~~~~
+
+The figures are from the release 1.1 flow run of run 08, on the release 1.0 database that the same commit rebuilds.
+
+Synthesis of the patched RTL gives 47,923 cells and 11,286 registers, against 47,500 and 11,206 for release 1.0.
+Resynthesis gives other gates in the cones of 6,215 of the 13,476 endpoints, although only the 138 endpoints of the change differ in function, so only those take new logic: the 80 new registers, the output and skid offsets, the read data and the acknowledge (eco/changed_registers).
+Their cones hold 287 cells.
+The equivalence check of sign-off proves the final netlist equal to the new netlist, which shows that no other endpoint changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells (fill, taps and memories aside)
+     - 53,069
+     - 53,423
+   * - Cell area
+     - 9,064 um2
+     - 9,116 um2
+   * - Standard-cell utilization (``make check-utilization``)
+     - 52.24%
+     - 52.53%
+   * - Scan flops, chain lengths
+     - 11,035, 689 to 690
+     - 11,115, 689 to 720
+   * - clk insertion delay and skew, func and shift
+     - 290.1 ps, 73.9 ps
+     - 290.2 ps, 73.7 ps
+   * - Worst setup and hold of the flow's timing, four modes, SS and FF
+     - +8.7 ps, +7.9 ps
+     - +8.6 ps, +8.2 ps
+   * - Worst setup and hold into the changed registers, func, SS and FF
+     -
+     - +136.6 ps, +19.0 ps
+
+The change adds 518 cells and removes 164: the 80 scan flops, 287 cells of the new cones, 151 buffers and resized copies that repair gave the new cones on global routes, with every start cell untouchable, and the release logic of the replaced cones, which drives nothing once the new cones are in.
+No start cell moves, and 1,075 nets have new wiring.
+The new registers start beside their strength counterparts, the new logic at the centre of its placed neighbours, and the legalizer takes both to free sites with every start cell locked.
+505 of the 518 new cells lie in the strip below the frame stores, beside the output, propagation, intake and register port logic, and 13 repair buffers lie in the column.
+Each new register is clocked by the gate, group copy or ``reg_clk`` leaf net of a release register that shares its gate in the new netlist, the nearest one, so no gate is added and no gate is resized.
+The new scan flops join the chain of their group that adds the least scan wire, with every chain kept at least three flops under 1.05 times the shortest, and the group and chain map is traced again from the scan inputs.
+The release 1.0 repair stage found nothing to fix on the patched layout.
+The clock tree is unchanged but for its 80 new sinks, and the latest and earliest sinks are those of release 1.0.
 
 Sign-off
 ~~~~~~~~
 
 The ECO has its own configuration, ``lookahead-eco-func`` and ``lookahead-eco-shift``, with the locked limits unchanged, the resynthesized netlist as the equivalence reference, and a frozen table that starts from the release 1.0 database and keeps ports, pins, pin order, outline, placement and the clock tree (new sinks and gates listed with their reason).
-Its targets bound the cells added, the start cells moved (none) and the nets rerouted, from the size of the patch's cones.
+Its targets bound the cells added, the start cells moved (none) and the nets rerouted, from the size of the patch's cones (287 cells and 80 registers on 478 nets): at most 734 cells added, twice the cells of the cones and the new registers, so that each may take a buffer or a resized copy, no start cell moved, and at most 1,360 nets rerouted, twice the cones' nets with the scan and clock nets of the new registers (about 680), for the neighbours that the router takes up and lays again.
+What stays frozen from release 1.0 is its RTL, bench and memory models (compared with the lock), the scripts and constraints that build its database, the ports, pins, pin order, outline and placement of every start cell, and its clock tree but for the new sinks.
