@@ -89,6 +89,16 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,064
+   * - `08 <08-offset-limit-eco.rst>`_
+     - release 1.1 change on the release 1.0 layout
+     - change: patched synthesis, cones in the 1.0 database, repair and final stages, whole sign-off of both variants
+     - 47,923
+     - +5.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 9,116
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
