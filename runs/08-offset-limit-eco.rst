@@ -122,3 +122,49 @@ Of the new cells 505 lie in the strip below the frame stores and 13 repair buffe
 The 80 new registers joined the gates, group copies and ``reg_clk`` leaf net of their strength counterparts, and no gate was added or resized.
 The new flops went into chains 3, 7, 8, 11 and 15, which grew to 702, 696, 707, 720 and 704 flops.
 The latest and earliest clock sinks are those of release 1.0.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean checkout of commit ef8d5ea with an empty ``build/``, in 152 minutes on eight threads.
+It rebuilt release 1.0 and the change from synthesis to the hand-off views of both, ran the whole sign-off of the four variants one after the other, the project's scripts on both layouts and the IR views, and wrote ``runs/signoff.csv``.
+The routed DEF of both releases is the same file as that of the runs above.
+
+.. code-block:: text
+
+   SIGNOFF PASS lookahead-func: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS lookahead-shift: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   checks: PASS   (release 1.0: insertion 290.1 ps, skew 73.9 ps, utilization 52.24%)
+   SIGNOFF PASS lookahead-eco-func: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   SIGNOFF PASS lookahead-eco-shift: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   checks: PASS   (release 1.1: insertion 290.2 ps, skew 73.7 ps, utilization 52.53%, 11,115 flops flushed)
+   floorplan check: 0 misses   (release 1.1 database and chain map)
+
+The checkout stood in a folder without the locked limits beside it, so ``lock`` had nothing to compare there.
+The same commit's tree passed ``lock`` in the whole lookahead-eco-func run made from the working checkout before it (30 checks passed, ``record`` failing only for want of its row), and ``signoff lock`` passes on it.
+``record`` is not applicable in a run that writes the record.
+Sign-off's own figures for release 1.1: setup +5.2 ps and hold +5.0 ps over all modes and corners (release 1.0: +5.3 ps and +6.5 ps), 518 cells added, 0 start cells moved, 1,075 nets rerouted, all within the targets, and the frozen ports, pins, pin order, outline, placement and clock tree kept but for the listed exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+     - VDD drop
+     - VSS drop
+   * - functional, release 1.1
+     - 74.7 mW
+     - 1.68% (10.6 mV)
+     - 2.07% (13.0 mV)
+   * - shift, release 1.1
+     - 12.3 mW
+     - 0.36% (2.3 mV)
+     - 0.50% (3.2 mV)
+
+Both stay below the 2.4% limit of each rail.
+
+What was not run
+----------------
+
+``signoff run --release`` of the two change variants did not run after the record was committed, for want of time in the session; it is the next step.
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at c53ffca in 17.3 minutes, while a whole sign-off ran beside it on the same machine, so that time is an upper bound and was not measured alone.

@@ -92,10 +92,10 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
    * - `08 <08-offset-limit-eco.rst>`_
      - release 1.1 change on the release 1.0 layout
      - change: patched synthesis, cones in the 1.0 database, repair and final stages, whole sign-off of both variants
-     - 47,923
-     - +5.3
+     - 47,911
+     - +5.2
      - 0
-     - +6.5
+     - +5.0
      - 0
      - 0
      - 9,116

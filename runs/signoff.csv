@@ -1,4 +1,44 @@
 name,figure,value
+lookahead-eco-func,bench_block_cycles,372
+lookahead-eco-func,bench_cycles,132997
+lookahead-eco-func,bench_lanes,6
+lookahead-eco-func,bench_propagate_cycles,8
+lookahead-eco-func,bench_shift_from_ns,38
+lookahead-eco-func,bench_shift_to_ns,3695
+lookahead-eco-func,block_lane_cycles,2232
+lookahead-eco-func,cell_area_um2,9115.63
+lookahead-eco-func,core_area_um2,46425.5
+lookahead-eco-func,die_area_um2,48320.5
+lookahead-eco-func,excepted_endpoints,4148
+lookahead-eco-func,exceptions,18
+lookahead-eco-func,hold_slack_ns,0.005028
+lookahead-eco-func,max_delays_ns,0.943
+lookahead-eco-func,period_ns,0.943
+lookahead-eco-func,power_mw,74.6874
+lookahead-eco-func,setup_slack_ns,0.005221
+lookahead-eco-func,synth_cells,47911
+lookahead-eco-func,timed_endpoints,114827
+lookahead-eco-func,wire_length_um,626122
+lookahead-eco-shift,bench_block_cycles,372
+lookahead-eco-shift,bench_cycles,132997
+lookahead-eco-shift,bench_lanes,6
+lookahead-eco-shift,bench_propagate_cycles,8
+lookahead-eco-shift,bench_shift_from_ns,38
+lookahead-eco-shift,bench_shift_to_ns,3695
+lookahead-eco-shift,block_lane_cycles,2232
+lookahead-eco-shift,cell_area_um2,9115.63
+lookahead-eco-shift,core_area_um2,46425.5
+lookahead-eco-shift,die_area_um2,48320.5
+lookahead-eco-shift,excepted_endpoints,4148
+lookahead-eco-shift,exceptions,18
+lookahead-eco-shift,hold_slack_ns,0.005028
+lookahead-eco-shift,max_delays_ns,0.943
+lookahead-eco-shift,period_ns,0.943
+lookahead-eco-shift,power_mw,12.2872
+lookahead-eco-shift,setup_slack_ns,0.005221
+lookahead-eco-shift,synth_cells,47911
+lookahead-eco-shift,timed_endpoints,114827
+lookahead-eco-shift,wire_length_um,626122
 lookahead-func,bench_block_cycles,372
 lookahead-func,bench_cycles,132997
 lookahead-func,bench_lanes,6
