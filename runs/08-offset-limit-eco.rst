@@ -166,5 +166,11 @@ Both stay below the 2.4% limit of each rail.
 What was not run
 ----------------
 
-``signoff run --release`` of the two change variants did not run after the record was committed, for want of time in the session; it is the next step.
+With the record in place (cea548b), ``signoff run --release`` of lookahead-eco-func ran on the same layout (the routed DEF is the same file as that of the clean run) from the working checkout, where the lock is compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS lookahead-eco-func: 31 passed; not applicable: antenna, rebuilt, levels
+
+The release run of lookahead-eco-shift did not run, for want of time in the session; it is the next step.
 CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at c53ffca in 17.3 minutes, while a whole sign-off ran beside it on the same machine, so that time is an upper bound and was not measured alone.
