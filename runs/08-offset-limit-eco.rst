@@ -163,14 +163,21 @@ Sign-off's own figures for release 1.1: setup +5.2 ps and hold +5.0 ps over all 
 
 Both stay below the 2.4% limit of each rail.
 
-What was not run
-----------------
+Release runs
+------------
 
-With the record in place (cea548b), ``signoff run --release`` of lookahead-eco-func ran on the same layout (the routed DEF is the same file as that of the clean run) from the working checkout, where the lock is compared:
+With the record in place (cea548b), ``signoff run --release`` ran for each ECO workload, one after the other, on the same layout (the routed DEF is the same file as that of the clean run), from the working checkout, where the lock is compared.
+lookahead-eco-func ran at cea548b, lookahead-eco-shift at 956066a (37 minutes); neither commit changes a file that the flow or the sign-off reads:
 
 .. code-block:: text
 
    SIGNOFF PASS lookahead-eco-func: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS lookahead-eco-shift: 31 passed; not applicable: antenna, rebuilt, levels
 
-The release run of lookahead-eco-shift did not run, for want of time in the session; it is the next step.
-CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at c53ffca in 17.3 minutes, while a whole sign-off ran beside it on the same machine, so that time is an upper bound and was not measured alone.
+The shift run read 12.287 mW, setup +5.2 ps and hold +5.0 ps, 47,911 synthesized cells, and the same single mutant survivor (90, ``older_top_pending``) as the functional run.
+
+CI time
+-------
+
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at c53ffca in 17.3 minutes while a whole sign-off ran beside it on the same machine, and in 715 s (11.9 minutes) on a clean checkout of 956066a with no other run of the project on the machine; release 1.0's CI took 7 to 8 minutes.
+CI adds the release 1.1 design, bench, mutants and coverage checks beside the flow.
