@@ -244,3 +244,75 @@ The cases named in the last column run inside the bench runs given in tb/README.
      - What the bench must check for each rule that release 1.1 touches.
      - The bench adds the cases in the last column of this table.
      - tb/README.rst, section "Offset limit".
+
+Release 1.2 spare cells
+-----------------------
+
+The spare plan (specification, section "Spare cells") was read before the spare stage was committed by a reviewer who had no part in it, working from the requirements and the specification with the plan.
+The reviewer worked a new flop and clock gate in the column, a long net through the buffer, a tie net split between a used and an unused spare, a spare joining a chain and the flush test, hold through a spare at FF, the column's density, DRC beside the halos, and leakage and IR drop, on the release 1.1 layout and the kit's views.
+The findings S1 to S11 follow. The remaining cases passed: four flops fit every group's shortest chain (689 or 690 against 723), the column rises from 65.1% to 66.0%, no signal has wire on M1 so V1 and M2 free a pin, spares go only into row sites, and leakage of about 34 uW at SS moves IR drop by under 0.01 point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A spare flop with its clock tied low is a register clock pin that no clock reaches, which the project's clock check fails in func and shift (126 such pins).
+     - The clock check counts a spare flop whose clock is on its own group's tie-low net as no sink, and still fails on any other unclocked register.
+     - ``make check-clocks`` on the 1.2 layout; ``make checks-bad`` (a design flop's clock taken off).
+   * - S2
+     - medium
+     - A used spare clock gate with its test enable left tied low passes no shift edge while its enable is low, so its flops fail the chain flush test.
+     - A used spare gate takes its test enable from the scan enable net of the flops around it.
+     - Specification, section "Using a spare"; the flush test of the change.
+   * - S3
+     - medium
+     - The lattice stopped at the core edges, so cells along the top of the column and the east end of the strip lay up to 21.8 um from a full group.
+     - Lattice points are taken one pitch beyond the core and moved into the rows.
+     - ``make check-spares`` (run 09).
+   * - S4
+     - medium
+     - Near the top of the pocket no site is free over about 12 by 12 um, and near the foot of the column the longest free run is 5 sites, so a group could not stand within 6 um of its point, and cells there lay 21 um from a full group.
+     - A group moves to the nearest window with room for it and stays together, the reach is measured from the group's centre on the layout, and the spare check judges it.
+     - ``make check-spares`` (run 09).
+   * - S5
+     - medium
+     - A spare stitched into a chain from the previous flop's ``QN`` drops the hold buffers of that link (560 of 11,099 links have them, 57 with two HB1xp67, about 31 ps at FF).
+     - The spare's ``SI`` is taken from the net that fed the next flop's scan input, after the hold buffers, and links without hold buffers are preferred.
+     - Specification, section "Using a spare"; timing of the change at FF.
+   * - S6
+     - medium
+     - A group gave at most about 23 ps of hold delay at FF, while the stream input flops carry 23 to 62 ps of hold buffers.
+     - Each group holds an HB4xp67 (about 40 ps), 0.10 um2 a group.
+     - ``flow/spare_group.tsv``; ``make check-spares`` counts it.
+   * - S7
+     - medium
+     - Four new flops on the gate of the latest sink add about 5.4 fF and delay that sink by about 8.6 ps, against 6.3 ps of skew margin.
+     - A flop that joins the gate of one of the latest sinks goes through a spare clock gate, and every change runs ``make check-clocks``.
+     - Specification, section "Using a spare".
+   * - S8
+     - low
+     - AOI22 with ``B2`` tied low is a NAND2, not an AOI21, and OAI22 with ``B2`` tied high is a NOR2.
+     - The unused input goes to the group's other tie net (tie-high for AOI21, tie-low for OAI21), in M2 and above.
+     - Specification, section "Using a spare"; the change's equivalence check.
+   * - S9
+     - low
+     - The group count and cell count of the plan did not match its table (15 cells, not 16) or the stage's own run.
+     - The counts follow the table, and the group count is taken from the stage's run.
+     - Run 09.
+   * - S10
+     - low
+     - The buffer's 60 ps across 170 um holds on M6 and M7 only (55 ps), and is about 95 ps with the flow's average wire.
+     - The plan states the layer, and a long net through a spare buffer is routed on M6 or M7.
+     - Specification, section "Groups".
+   * - S11
+     - low
+     - A point moved off a frame store put 12 spares in the soft blockage at a pin channel mouth, which placement keeps clear for the channel wires.
+     - The mouth blockages count as taken when a group is placed.
+     - ``flow/spares.tcl``; run 09.

@@ -559,3 +559,147 @@ Sign-off
 The ECO has its own configuration, ``lookahead-eco-func`` and ``lookahead-eco-shift``, with the locked limits unchanged, the resynthesized netlist as the equivalence reference, and a frozen table that starts from the release 1.0 database and keeps ports, pins, pin order, outline, placement and the clock tree (new sinks and gates listed with their reason).
 Its targets bound the cells added, the start cells moved (none) and the nets rerouted, from the size of the patch's cones (287 cells and 80 registers on 478 nets): at most 734 cells added, twice the cells of the cones and the new registers, so that each may take a buffer or a resized copy, no start cell moved, and at most 1,360 nets rerouted, twice the cones' nets with the scan and clock nets of the new registers (about 680), for the neighbours that the router takes up and lays again.
 What stays frozen from release 1.0 is its RTL, bench and memory models (compared with the lock), the scripts and constraints that build its database, the ports, pins, pin order, outline and placement of every start cell, and its clock tree but for the new sinks.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the release 1.1 layout, so that a later change of a few gates and up to four flops anywhere in the logic can be made in the metal and via layers alone.
+Which change that will be is not known, so the spares are spread evenly over every logic region and hold the functions that a metal fix commonly needs.
+The spares are added as a change of the release 1.1 final database, and its netlist function, placement and clock tree stay as they are.
+
+Groups
+~~~~~~
+
+A spare group holds 16 cells.
+The counts follow from a change of up to four flops, each with two or three gates of next-state logic, a new clock enable, one long net and one short path that needs hold delay: the two nearest groups together give four flops, 18 logic gates, two clock gates, two buffers and two delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+     - Inputs tied
+   * - inverter
+     - INVx2 (LVT)
+     - 2
+     - low
+   * - two-input NAND
+     - NAND2x1 (LVT)
+     - 2
+     - low
+   * - two-input NOR
+     - NOR2x1 (LVT)
+     - 2
+     - high
+   * - AND-OR invert
+     - AOI22x1 (LVT)
+     - 1
+     - low
+   * - OR-AND invert
+     - OAI22x1 (LVT)
+     - 1
+     - high
+   * - exclusive OR
+     - XOR2x1 (LVT)
+     - 1
+     - low
+   * - buffer
+     - BUFx12f (LVT)
+     - 1
+     - low
+   * - hold delay
+     - HB4xp67 (RVT)
+     - 1
+     - low
+   * - scan flop
+     - SDFHx1 (RVT)
+     - 2
+     - low (``CLK``, ``D``, ``SI``, ``SE``)
+   * - clock gate
+     - ICGx3 (SLVT)
+     - 1
+     - low (``CLK``, ``ENA``, ``SE``)
+   * - tie-high, tie-low
+     - TIEHIx1, TIELOx1 (RVT)
+     - 1 each
+     -
+
+``flow/spare_group.tsv`` holds this table, and both the spare stage and the spare check read it.
+The flop and the clock gate are the types that the design uses: SDFHx1 in RVT for every scan flop, and ICGx3 in SLVT for every functional clock gate after the clock tree stage.
+The logic gates are x1, the smallest sizes that repair may use (the fractional sizes are kept out for congestion), and drive a local net of 20 to 30 um at the slow corner.
+AOI22 and OAI22 also give AOI21, OAI21, NAND2 and NOR2, and two inverters give a pair for polarity or delay.
+The buffer drives a net across the column (170 um) in 55 ps on M6 or M7 at the slow corner, and in about 95 ps with the flow's average wire, so a long net through a spare buffer is routed on M6 or M7.
+The logic gates and the buffer are LVT, because a metal change cannot change a cell's threshold (the implants are base layers) and a fix on the design's paths at 1.06 GHz needs their speed, while SLVT would add leakage to cells that sit idle for the life of the chip.
+The delay cell is there because LVT gates give little hold delay: two inverters and the buffer give about 23 ps at FF, while the stream input flops carry 23 to 62 ps of hold buffers, and HB4xp67 adds about 40 ps.
+
+A group takes 8.91 um of row, or 2.41 um2.
+
+Pattern
+~~~~~~~
+
+The group centres lie on a square lattice of pitch *a* = 14 um, turned by 45 degrees: the points at (2.16 + 14 *i*, 2.16 + 14 *j*) um from the die corner with *i* + *j* even, taken one pitch beyond the core on every side.
+Every point of the plane lies within *a* of such a point, measured as Manhattan distance.
+A lattice point that falls on a memory, a halo, a pin channel or off the core is moved to the nearest point of a standard-cell row when that is less than *a* away, and dropped otherwise.
+Two points that end up within *a*/2 of each other are merged, and the one nearer its lattice place is kept.
+The column, its foot, the pocket and the west and east strip all get points this way.
+
+A group's cells go into the free sites nearest to its point, the largest first, and the fill there is removed.
+Where the rows around a point are full, the group moves to the nearest place where a window of 4 um by 15 rows has one and a half times the group's row length free, in gaps that hold at least a two-input gate, so that the group stays together.
+The soft blockages at the pin channel mouths count as taken, as the halos do, since the rows stop at the halos.
+
+The distance of a logic cell to a group is taken between its centre and the group's centre, the mean of its spares' centres, and it must be at most 20 um to a group that holds every function.
+The lattice alone gives at most 14 um, which leaves 6 um for groups that move off full rows.
+The fullest place of the layout is the top of the pocket beside the current row memory, where the rows are full over about 12 by 12 um, and there the nearest group stands at the edge of the full rows.
+The largest distance on the layout, the spare count by function and the spare share of the cell area are measured by ``make check-spares`` (section "Result" below).
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every spare input is tied through the tie-high or tie-low cell of its group, and no input is floating or on a rail.
+NAND, AOI, XOR, inverter, buffer and delay inputs are tied low and NOR and OAI inputs high, so that each gate's off transistors are in series.
+The flop's clock, data, scan input and scan enable and the clock gate's clock, enable and test enable are tied low, so no spare is a clock sink, neither flop is in a chain, and the clock tree and chain map stay as they are.
+Outputs are left open.
+``make check-clocks`` counts a spare flop whose clock is on its group's tie-low net as no sink, and fails on any other register clock pin that no clock reaches.
+
+Spare cells are named ``spare_g``\ *NN*\ ``_``\ *function*\ ``_``\ *k*, with the group number *NN* counted from the south-west corner, row of points by row of points, and the tie nets ``spare_g``\ *NN*\ ``_high`` and ``spare_g``\ *NN*\ ``_low``.
+Every script finds them by the ``spare_g`` prefix.
+Spare cells and tie nets are dont_touch, so that no later repair sizes, moves, buffers or uses them.
+
+The spare map (``lookahead_spares.tsv`` in the release 1.2 views) lists each spare with its cell, function, group and place, and, for a flop, its scan group and the chain flop nearest to it in the chain map.
+The scan group of a spare flop is that of the nearest scan flop, which is its placement group, since the flow deals the scan flops into groups by location.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A change made with spares may change the masks of M2 to M7 and V1 to V6, which carry every signal of the block.
+Fins, gates, diffusion, implants, the local interconnect, V0, M1 and the power layers M8 and M9 (with V7 and V8) stay as they are, so each cell keeps its place, threshold and pins.
+No signal of the block has wire on M1, so every spare pin is reached through V1 from M2.
+
+A tie input of a used spare is freed by cutting its branch of the tie net, the M2 wire and V1 over that pin, and the new net is routed to the pin.
+Where the tie net passes from that pin on to the group's other spares, the change routes those pins again in the same layers, so every unused spare stays tied.
+An unused input of a used gate is tied to the level that its function needs, which can mean moving it to the group's other tie net: AOI21 from AOI22 takes ``B2`` to the tie-high net, and OAI21 from OAI22 takes ``B2`` to the tie-low net.
+
+A used spare flop takes its clock from its scan group: from the leaf net of a functional gate of that group with the enable that the change needs, or from a used spare clock gate whose clock is taken from a net of that group's tree at the level of the functional gates, so that its insertion delay matches the flops around it.
+A used spare clock gate takes its test enable from the scan enable net of the flops around it, as every functional gate does, or its flops would miss shift edges whenever the enable is low.
+A flop that joins a gate of one of the latest sinks goes through a spare clock gate instead, because the load it adds to that gate delays the latest sink, and skew has about 6 ps of margin.
+The flop's scan enable comes from the scan enable net of the flops around it.
+It joins a chain of its scan group between two neighbouring flops: the scan input of the next flop is cut and taken from the spare's ``QN``, and the spare's ``SI`` from the net that fed that scan input, after any hold buffers on the link, so the link keeps its hold delay.
+Links without hold buffers are preferred.
+The chain chosen is the one of its group that passes nearest and stays within 5% of the shortest chain (every group has a chain of 689 or 690 flops against 723 at most), the group and chain map of the change is written again, and the chain flush test is run on it.
+Every chain inverts once more for each flop, so the flush test takes the polarity from the new map.
+
+The change is timed at SS and FF in every mode on extracted wires like the releases before it, and ``make check-clocks`` gives its insertion delay and skew in func and shift.
+A short path through a spare at FF takes the group's delay cell, inverters or buffer for hold.
+
+Stage
+~~~~~
+
+The spares go into the release 1.1 final database in a flow stage of their own (``make spares``, ``flow/spares.tcl``):
+
+1. Every start cell is locked. The groups are placed on their pattern into free sites, and the fill under them is removed.
+2. The tie nets are connected, and only those nets are routed, incrementally.
+3. Fill, extraction and the release 1.0 repair stage follow, then the final stage and the hand-off views of release 1.2 (``make spare-views``).
+
+The 1.0 and 1.1 scripts, constraints and databases stay as they are, and so do the locked RTL and testbench.
+The release 1.1 synthesized netlist is the reference for equivalence, since the spares change no function.
