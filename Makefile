@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco-views
+all: views eco-views spare-views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -295,6 +295,89 @@ $(ECO_VIEWS)/stamp.done: $(ECO_VIEWS)/stamp
 	@ls $(ECO_VIEWS)/files
 	@touch $@
 
+# release 1.2: spare cells in the release 1.1 layout
+# The groups go into free sites of the release 1.1 final database, and only their tie nets are routed.
+# The release repair and final stages follow, as for release 1.1. The stage runs on four threads
+# whatever THREADS is, so that its result does not change with it.
+SPARE_BUILD := $(BUILD)/v1.2
+SPARE_PITCH ?= 14
+
+.PHONY: spares spare-repair spare-final spare-views
+spares: $(SPARE_BUILD)/spares/spares.odb
+spare-repair: $(SPARE_BUILD)/eco/eco.odb
+spare-final: $(SPARE_BUILD)/final/$(TOP).gds
+spare-views: $(SPARE_BUILD)/views/stamp.done
+
+$(SPARE_BUILD)/spares/stamp: $(ECO_BUILD)/final/final.odb $(ECO_BUILD)/patch/scan_chains.tsv flow/spares.tcl flow/spare_group.tsv \
+		$(SETUP) $(SDC_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(SPARE_PITCH))
+
+$(SPARE_BUILD)/spares/spares.odb: private override THREADS = 4
+$(SPARE_BUILD)/spares/spares.odb: $(SPARE_BUILD)/spares/stamp
+	@rm -rf $(SPARE_BUILD)/spares/reports
+	$(call logged,env STAGE_DIR=$(SPARE_BUILD)/spares DESIGN_TOP=$(TOP) SDC_FILE=$(FLOW_SDC) INPUT_DB=$(ECO_BUILD)/final/final.odb \
+		CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv SPARE_GROUP=flow/spare_group.tsv SPARE_PITCH=$(SPARE_PITCH) CORNERS="slow fast" \
+		$(PNR_RUN) flow/spares.tcl,$(SPARE_BUILD)/spares/spares.log)
+	@grep -E '^(groups|placed|routed|cells|router)' $(SPARE_BUILD)/spares/reports/spares.txt
+
+$(SPARE_BUILD)/spares/spare_map.tsv: $(SPARE_BUILD)/spares/spares.odb ;
+
+# the release repair stage on the layout with spares
+$(SPARE_BUILD)/eco/stamp: $(SPARE_BUILD)/spares/spares.odb flow/eco.tcl flow/final_timing.tcl flow/clock_report.tcl $(SETUP) \
+		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(SPARE_BUILD)/eco/eco.odb: private override THREADS = 4
+$(SPARE_BUILD)/eco/eco.odb: $(SPARE_BUILD)/eco/stamp
+	@rm -rf $(SPARE_BUILD)/eco/reports $(SPARE_BUILD)/eco/*.log $(SPARE_BUILD)/eco/repair_*
+	$(call logged,$(call layout,eco,INPUT_DB=$(SPARE_BUILD)/spares/spares.odb CORNERS="slow fast" STAGE_DIR=$(SPARE_BUILD)/eco \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)),$(SPARE_BUILD)/eco/eco.log)
+	@if grep -E '$(STEP_LOG_FAULTS)' $(SPARE_BUILD)/eco/*.log; then echo "$(SPARE_BUILD)/eco: a constraint names nothing or fails"; exit 1; fi
+	@cat $(SPARE_BUILD)/eco/reports/eco.txt
+
+# final layout, netlist and parasitics, timing, the merged GDS and a picture with the spares marked
+spare_final_timing = env INPUT_DB=$(SPARE_BUILD)/final/final.odb SPEF=$(SPARE_BUILD)/final/$(TOP).spef MODE=$(1) \
+	MODE_SDC=constraints/$(1).sdc CORNERS=$(2) REPORT=$(SPARE_BUILD)/final/reports/timing_$(1)_$(2).txt STAGE_DIR=$(SPARE_BUILD)/final \
+	$(PNR_RUN) flow/final_timing.tcl
+
+$(SPARE_BUILD)/final/stamp: $(SPARE_BUILD)/eco/eco.odb $(SPARE_BUILD)/spares/spare_map.tsv flow/final.tcl flow/final_timing.tcl \
+		flow/clock_report.tcl flow/merge_gds.py flow/layout_image.py $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(SPARE_BUILD)/final/$(TOP).gds: $(SPARE_BUILD)/final/stamp
+	$(call logged,$(call layout,final,INPUT_DB=$(SPARE_BUILD)/eco/eco.odb STAGE_DIR=$(SPARE_BUILD)/final),$(SPARE_BUILD)/final/final.log)
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call logged,$(call spare_final_timing,$(mode),$(corner)),$(SPARE_BUILD)/final/timing_$(mode)_$(corner).log)$(newline)))
+	$(foreach mode,func shift,$(call logged,$(call clock_report,$(SPARE_BUILD)/final/final.odb,$(mode),$(SPARE_BUILD)/final/reports/clock_$(mode).txt,SPEF=$(SPARE_BUILD)/final/$(TOP).spef),$(SPARE_BUILD)/final/clock_$(mode).log)$(newline))
+	@awk -F'\t' '!/^#/ {print $$1}' $(SPARE_BUILD)/spares/spare_map.tsv > $(SPARE_BUILD)/final/spare_cells.txt
+	$(call logged,klayout -zz -r flow/layout_image.py -rd design=$(abspath $(SPARE_BUILD)/final/$(TOP).def) \
+		-rd lefs="$(KIT_LEFS)" -rd added=$(abspath $(SPARE_BUILD)/final/spare_cells.txt) -rd added_label="spare cells" \
+		-rd out=$(abspath $(SPARE_BUILD)/final/layout.png),$(SPARE_BUILD)/final/layout_image.log)
+	$(call logged,klayout -zz -r flow/merge_gds.py -rd design=$(abspath $(SPARE_BUILD)/final/$(TOP).def) \
+		-rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+		-rd top=$(TOP) -rd empty='fakeram.*' -rd out=$(abspath $@),$(SPARE_BUILD)/final/merge_gds.log)
+	@cat $(SPARE_BUILD)/final/reports/cells.txt $(foreach mode,$(MODES),$(foreach corner,slow fast,$(SPARE_BUILD)/final/reports/timing_$(mode)_$(corner).txt)) \
+		$(SPARE_BUILD)/final/reports/clock_func.txt $(SPARE_BUILD)/final/reports/clock_shift.txt
+
+# hand-off views of release 1.2, with the spare map, beside those of 1.0 and 1.1
+SPARE_VIEWS := $(SPARE_BUILD)/views
+
+$(SPARE_VIEWS)/stamp: $(SPARE_BUILD)/final/$(TOP).gds $(ECO_BUILD)/patch/scan_chains.tsv flow/views.tcl flow/views_sdc.tcl $(SETUP) \
+		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(SPARE_VIEWS)/stamp.done: $(SPARE_VIEWS)/stamp
+	@rm -rf $(SPARE_VIEWS)/files && mkdir -p $(SPARE_VIEWS)/files
+	$(foreach corner,slow fast,$(call logged,env INPUT_DB=$(SPARE_BUILD)/final/final.odb CORNERS=$(corner) VIEWS_DIR=$(SPARE_VIEWS)/files \
+		DESIGN_TOP=$(TOP) STAGE_DIR=$(SPARE_VIEWS) $(PNR_RUN) flow/views.tcl,$(SPARE_VIEWS)/views_$(corner).log)$(newline))
+	$(foreach mode,$(MODES),$(call logged,env INPUT_DB=$(SPARE_BUILD)/final/final.odb SPEF=$(SPARE_BUILD)/final/$(TOP).spef MODE=$(mode) \
+		MODE_SDC=constraints/$(mode).sdc VIEWS_DIR=$(SPARE_VIEWS)/files DESIGN_TOP=$(TOP) STAGE_DIR=$(SPARE_VIEWS) \
+		$(PNR_RUN) flow/views_sdc.tcl,$(SPARE_VIEWS)/sdc_$(mode).log)$(newline))
+	@cp $(SPARE_BUILD)/final/$(TOP).v $(SPARE_BUILD)/final/$(TOP).gds $(SPARE_VIEWS)/files/
+	@cp $(ECO_BUILD)/patch/scan_chains.tsv $(SPARE_VIEWS)/files/$(TOP)_scan_chains.tsv
+	@cp $(SPARE_BUILD)/spares/spare_map.tsv $(SPARE_VIEWS)/files/$(TOP)_spares.tsv
+	@ls $(SPARE_VIEWS)/files
+	@touch $@
+
 # IR drop of both workloads from the sign-off's own output, for the hand-off views
 # The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders
 # are named from there.
@@ -358,21 +441,37 @@ ci:
 eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
-# whole sign-off of both workload variants of both releases, the project's own scripts on both layouts
-# and the IR views; outside CI
-# Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# sign-off outside CI
+# make signoff rebuilds the databases of every release in order, each the start of the next, and runs
+# the whole sign-off of the newest release's two workloads, the project's own scripts on its layout and
+# its IR views. make signoff-all signs off every release, for a change of a file that an older release
+# reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
+# renews the release's rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SPARE_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
 ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final/$(TOP).v CHECK_DEF=$(ECO_BUILD)/final/$(TOP).def CHECK_DB=$(ECO_BUILD)/final/final.odb \
 	CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS=$(ECO_BUILD)/checks
-.PHONY: signoff eco-checks eco-ir-views
-signoff: views eco-views
+SPARE_CHECKS = CHECK_NETLIST=$(SPARE_BUILD)/final/$(TOP).v CHECK_DEF=$(SPARE_BUILD)/final/$(TOP).def \
+	CHECK_DB=$(SPARE_BUILD)/final/final.odb CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) \
+	CHECKS=$(SPARE_BUILD)/checks SPARE_DEF=$(SPARE_BUILD)/final/$(TOP).def
+.PHONY: signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views
+signoff-inputs: views eco-views spare-views
 	@python3 signoff/scripts/bump_sources.py $(BUILD)/pdn/bumps.txt > $(BUILD)/pdn/bumps.toml
 	@cmp -s $(BUILD)/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
 		$(BUILD)/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }
 	@python3 signoff/scripts/frozen_except.py $(ECO_BUILD)/patch/reports/frozen_changes.txt > $(ECO_BUILD)/patch/eco_frozen.toml
 	@cmp -s $(ECO_BUILD)/patch/eco_frozen.toml signoff/eco_frozen.toml || { echo "signoff/eco_frozen.toml does not match \
 		the changes of $(ECO_BUILD)/patch; regenerate it with signoff/scripts/frozen_except.py"; exit 1; }
+
+signoff: signoff-inputs
+	@status=0; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory spare-ir-views || status=1; \
+	exit $$status
+
+signoff-all: signoff-inputs
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
@@ -382,6 +481,10 @@ signoff: views eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-ir-views || status=1; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory spare-ir-views || status=1; \
 	exit $$status
 
 # the project's own scripts on the layout of release 1.1, with the floorplan and scan check of its
@@ -393,6 +496,21 @@ eco-checks:
 		$(PNR_RUN) flow/check_floorplan.tcl > $(ECO_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^(met |MISS)|^floorplan check' $(ECO_BUILD)/final/check_floorplan.log; \
 	exit $$status
+
+# the project's own scripts on the layout of release 1.2, with the spare check and the floorplan and scan
+# check of its database
+spare-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(SPARE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares $(SPARE_CHECKS) || status=1; \
+	env INPUT_DB=$(SPARE_BUILD)/final/final.odb FLOORPLAN_REPORT=$(BUILD)/floorplan/floorplan.txt STAGE_DIR=$(SPARE_BUILD)/spares \
+		$(PNR_RUN) flow/check_floorplan.tcl > $(SPARE_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(met |MISS)|^floorplan check' $(SPARE_BUILD)/final/check_floorplan.log; \
+	exit $$status
+
+spare-ir-views:
+	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-spares-func IR_RUN_SHIFT=build/signoff/$(TOP)-spares-shift \
+		IR_VIEWS_DIR=$(SPARE_VIEWS)/files/ir
 
 eco-ir-views:
 	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-eco-func IR_RUN_SHIFT=build/signoff/$(TOP)-eco-shift \

@@ -4,7 +4,7 @@ import sys
 import pya
 
 # Called as klayout -zz -r flow/layout_image.py -rd design=DEF -rd lefs="..." -rd out=PNG [-rd width=PIXELS]
-# [-rd added=FILE], where FILE lists cells to mark, one name a line as the DEF gives it
+# [-rd added=FILE [-rd added_label=TEXT]], where FILE lists cells to mark, one name a line as the DEF gives it
 
 # memories by role
 roles = {f"u_band_{index}": f"band {index}" for index in range(3)}
@@ -276,7 +276,8 @@ if "added" in globals():
     missing = [name for name in added_cells if name not in components]
     if missing:
         fail(f"{len(missing)} marked cells are not in the design, such as {missing[0]}")
-    captions.append(f"cells added in release 1.1 ({len(added_cells)})")
+    caption = added_label if "added_label" in globals() else "cells added in release 1.1"
+    captions.append(f"{caption} ({len(added_cells)})")
 legend_rows = (len(captions) + 1) // 2
 first_caption = advance * max(len(caption) for caption in captions[:legend_rows])
 second_caption = advance * max(len(caption) for caption in captions[legend_rows:])
