@@ -503,7 +503,7 @@ spare-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks $(SPARE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-spares $(SPARE_CHECKS) || status=1; \
-	env INPUT_DB=$(SPARE_BUILD)/final/final.odb FLOORPLAN_REPORT=$(BUILD)/floorplan/floorplan.txt STAGE_DIR=$(SPARE_BUILD)/spares \
+	env INPUT_DB=$(SPARE_BUILD)/final/final.odb FLOORPLAN_REPORT=$(BUILD)/floorplan/floorplan.txt STAGE_DIR=$(ECO_BUILD)/patch ROUTED=1 \
 		$(PNR_RUN) flow/check_floorplan.tcl > $(SPARE_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^(met |MISS)|^floorplan check' $(SPARE_BUILD)/final/check_floorplan.log; \
 	exit $$status

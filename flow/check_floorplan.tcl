@@ -32,7 +32,12 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * $cell_area / (($core_right - $core_left) * ($core_top - $core_bottom) - $macro_area)}]
-verdict [expr {$utilization <= 53.0}] [format "placed utilization %.1f%% at most 53%%" $utilization]
+# A routed database is held to the routed band, 53% within 1.5 points, as repair and spares add cells.
+if {[info exists ::env(ROUTED)]} {
+    verdict [expr {abs($utilization - 53.0) <= 1.5}] [format "routed utilization %.1f%% within 1.5 points of 53%%" $utilization]
+} else {
+    verdict [expr {$utilization <= 53.0}] [format "placed utilization %.1f%% at most 53%%" $utilization]
+}
 set plan [read [open $::env(FLOORPLAN_REPORT)]]
 regexp {utilization ([0-9.]+)%} $plan -> planned
 verdict [expr {abs($planned - 53.0) <= 1.5}] [format "planned final utilization %.1f%% within 1.5 points of 53%%" $planned]
@@ -160,12 +165,19 @@ proc buffered_from {net} {
 set plain {}
 set unenabled {}
 set scan_flops 0
+set tied_spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
     if {[string match DFFHQN* $master] && ![string match u_tap_controller.* $name] \
             && ![string match u_clock_control.phase* $name] && ![string match *rst_sync* $name]} {
         lappend plain $name
+    }
+    set scan_enable [$inst findITerm SE]
+    if {[string match spare_g* $name] && $scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL" &&
+            [string match spare_g*_low [[$scan_enable getNet] getName]]} {
+        incr tied_spares
+        continue
     }
     if {[string match SDFH* $master]} {
         incr scan_flops
@@ -179,7 +191,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {[llength $plain] == 0}] "$scan_flops scan flops, [llength $plain] plain flops left [lrange $plain 0 4]"
-verdict [expr {[llength $unenabled] == 0}] "[llength $unenabled] scan flops or clock gates off scan_en [lrange $unenabled 0 4]"
+verdict [expr {[llength $unenabled] == 0}] "[llength $unenabled] scan flops or clock gates off scan_en [lrange $unenabled 0 4], $tied_spares tied spares aside"
 
 # chains
 # Each chain is traced from its scan input through the SI pins, across the buffers and inverter pairs
@@ -227,9 +239,16 @@ proc clock_group {inst} {
     }
     return ""
 }
+# A spare flop whose scan input is on its group's tie-low net belongs to no chain by plan.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set scan_input [[$inst findITerm SI] getNet]
+        if {[string match spare_g* [$inst getName]] && $scan_input ne "NULL" && [string match spare_g*_low [$scan_input getName]]} {
+            incr spare_flops
+            continue
+        }
         dict set flops $inst 0
     }
 }
@@ -283,7 +302,7 @@ dict for {chain list} $traced {
 set missed [llength [lsearch -all -exact [dict values $flops] 0]]
 set repeated [llength [lsearch -all -regexp [dict values $flops] {^([2-9]|[1-9][0-9]+)$}]]
 verdict [expr {[llength $faults] == 0}] "16 chains from scan_in to scan_out, four per group [lrange $faults 0 2]"
-verdict [expr {$missed == 0 && $repeated == 0}] "[dict size $flops] scan flops, $missed on no chain, $repeated on several"
+verdict [expr {$missed == 0 && $repeated == 0}] "[dict size $flops] scan flops, $missed on no chain, $repeated on several, $spare_flops tied spares aside"
 verdict [expr {[llength $crossing] == 0}] "[llength $crossing] flops on a chain of another group [lrange $crossing 0 2]"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -65,7 +65,7 @@ check-reset: $(VT_MODELS)
 # clk insertion delay and skew in func and shift
 # The first mode extracts the parasitics into the SPEF that the second reads, unless CLOCK_SPEF names one.
 clock_spef = $(or $(CLOCK_SPEF),$(CHECKS)/clocks/slow.spef)
-clock_tree = env MODE=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(3) CLOCK_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules \
+clock_tree = env MODE=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(3) CLOCK_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules SPARE_PATTERN='$(SPARE_PATTERN)' \
 	LIBERTY_FILES="$(KIT_LIBS) $(MEMORY_LIBS)" MEMORY_COUNT=12 INSERTION_MAX_PS=$(INSERTION_MAX_PS) SKEW_MAX_PS=$(SKEW_MAX_PS) \
 	$(PNR_RUN) $(CHECK_SCRIPTS)/clock_tree.tcl
 
@@ -94,6 +94,19 @@ check-hold:
 check-utilization:
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/utilization.py --def $(CHECK_DEF) --lef $(LAYOUT_LEFS) --fill 'FILLER*' 'DECAP*' \
 		--percent $(UTILIZATION_PERCENT) --tolerance $(UTILIZATION_TOLERANCE)
+
+# spare cells against their plan, on the release 1.2 layout by default
+SPARE_DEF ?= $(BUILD)/v1.2/final/$(TOP).def
+SPARE_GROUP := flow/spare_group.tsv
+SPARE_PATTERN := spare_g*
+SPARE_REACH_UM := 20
+SPARE_MAX_PERCENT := 2
+MACRO_HALO_UM := 2 1.08
+
+.PHONY: check-spares
+check-spares:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_plan.py --def $(SPARE_DEF) --lef $(LAYOUT_LEFS) --group $(SPARE_GROUP) \
+		--reach $(SPARE_REACH_UM) --max-percent $(SPARE_MAX_PERCENT) --halo $(MACRO_HALO_UM)
 
 # memory BIST through the TAP, clean and with a planted fault
 check-bist: $(VT_MODELS)
@@ -149,4 +162,8 @@ checks-bad: $(VT_MODELS)
 		--fault $(BIST_FAULT) --clean-fault $(BAD_MEMORY_FAULT) --models $(NETLIST_MODELS) \
 		--bench $(CHECK_SCRIPTS)/memory_bist_tb.sv --simulator "$(SIM_RUN)" --options="$(SIM_NETLIST_OPTIONS)" \
 		--work $(BAD)/bist,memory bist clean: FAIL BIST FAIL a memory failed)
+	@$(plant) spare-untied --input $(SPARE_DEF) --output $(BAD)/spare_untied.def
+	$(call expect_failure,spares_untied,$(check_make) check-spares SPARE_DEF=$(BAD)/spare_untied.def,spares: untied: spare_g[0-9]+_flop_[0-9]+/CLK floating)
+	@$(plant) spare-incomplete --input $(SPARE_DEF) --output $(BAD)/spare_incomplete.def
+	$(call expect_failure,spares_incomplete,$(check_make) check-spares SPARE_DEF=$(BAD)/spare_incomplete.def,spares: group [0-9]+: xor2 0 of 1)
 	@echo "checks-bad: PASS every check failed on its bad input"

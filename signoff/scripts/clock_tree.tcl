@@ -49,11 +49,21 @@ if {[llength $clk_clocks] == 0} {
 # Every register clock pin must be reached by some clock, and those reached by a clk clock are sinks.
 # The memories are found by their Liberty cells, since their clock pins are no register clock pins to
 # the timer.
+# A spare flop's clock is tied low on its group's tie net by plan, so it is no sink. A spare flop on
+# any other net is judged as every register is.
 set sinks {}
 set others {}
+set spare_pattern [expr {[info exists ::env(SPARE_PATTERN)] ? $::env(SPARE_PATTERN) : ""}]
+set tied_spares 0
 foreach pin [all_registers -clock_pins] {
     set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
     if {[llength $clocks] == 0} {
+        set net [get_nets -of_objects $pin]
+        if {$spare_pattern ne "" && [string match $spare_pattern [get_full_name [get_cells -of_objects $pin]]] &&
+                $net ne "" && [string match ${spare_pattern}_low [get_full_name $net]]} {
+            incr tied_spares
+            continue
+        }
         fail "[get_full_name $pin] is reached by no clock"
     }
     set own [lmap name $clocks {expr {$name in $clk_clocks ? $name : [continue]}}]
@@ -153,6 +163,7 @@ set skew [expr {$latest - $earliest}]
 
 puts [format "clock tree %s: %d register and %d memory clock pins on %s" $mode [dict get $counts register] \
     [dict get $counts memory] [join $clk_clocks {, }]]
+puts [format "clock tree %s: %d spare flop clock pins tied low, not sinks" $mode $tied_spares]
 puts [format "clock tree %s: earliest %.1f ps at %s" $mode $earliest $earliest_pin]
 puts [format "clock tree %s: latest %.1f ps at %s" $mode $latest $latest_pin]
 puts [format "clock tree %s: %d clock nets without parasitics, other register clocks %s" $mode [llength $bare_clock_nets] \

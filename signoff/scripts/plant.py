@@ -136,9 +136,37 @@ def halved_cells(arguments):
     print(f"planted: {changed} cells turned into fill")
 
 
+def spare_untied(arguments):
+    """Takes the clock pin of the first spare flop off its tie net, which leaves it floating."""
+    text = pathlib.Path(arguments.input).read_text()
+    match = re.search(r"\(\s*(spare_g\d+_flop_\d+)\s+CLK\s*\)", text)
+    if not match:
+        raise ValueError("no spare flop clock pin on a net")
+    text = text[:match.start()] + text[match.end():]
+    pathlib.Path(arguments.output).write_text(text)
+    print(f"planted: {match.group(1)}/CLK taken off its tie net")
+
+
+def spare_incomplete(arguments):
+    """Turns the exclusive OR of one spare group into fill, so that the group lacks a function."""
+    target = None
+
+    def to_fill(line, words, index):
+        nonlocal target
+        if target is None and re.match(r"spare_g\d+_xor2_\d+$", words[1]):
+            target = words[1]
+            return [line.replace(f" {words[2]} ", " FILLERxp5_ASAP7_75t_R ", 1)]
+        return None
+    output, changed = components(arguments, to_fill)
+    if not changed:
+        raise ValueError("no spare exclusive OR")
+    pathlib.Path(arguments.output).write_text("".join(output))
+    print(f"planted: {target} turned into fill")
+
+
 FAULTS = {"chain-link": chain_link, "wrong-group": wrong_group, "undriven-output": undriven_output, "slvt": slvt,
           "hold-names": hold_names, "doubled-cells": doubled_cells,
-          "halved-cells": halved_cells}
+          "halved-cells": halved_cells, "spare-untied": spare_untied, "spare-incomplete": spare_incomplete}
 
 
 def main():
