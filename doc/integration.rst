@@ -62,6 +62,58 @@ The outline, the pins and their layers, the power grid, the memories, the constr
    * - ``ir/``
      - the drop of both workloads on the release 1.1 layout
 
+Release 1.2 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds 63 groups of spare cells to the release 1.1 layout, so that a later change of a few gates and flops can be made in M2 to M7 and V1 to V6 alone (specification, section "Spare cells").
+``make spare-views`` writes its views, with the same file names, into ``v1.2/views/files`` in the build folder, beside those of releases 1.0 and 1.1, and ``make spare-ir-views`` adds its IR drop there.
+The function, outline, pins and their layers, power grid, memories, constraints and clock ports are those of release 1.1, so a chip that places release 1.1 takes release 1.2 with new views and no floorplan change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change from release 1.1
+   * - ``lookahead.lef``
+     - none in the outline and pins; some obstruction shapes follow the new cells
+   * - ``lookahead.gds``, ``lookahead.v``, ``lookahead_slow.spef``, ``lookahead_fast.spef``
+     - 1,008 spare cells added in free sites, with no start cell moved and only their tie nets routed
+   * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
+     - written again from the release 1.2 layout; the spares drive no output, and the port budgets and clock arrivals of release 1.1 hold (clk insertion delay 290.2 ps, skew 73.7 ps)
+   * - ``lookahead_func.sdc`` and the other modes
+     - the same budgets; the reference register of the port budgets, the one at the registers' mean clock arrival, is another register, 1.2 ps later at the slow corner
+   * - ``lookahead_scan_chains.tsv``
+     - none: the spare flops are in no chain
+   * - ``lookahead_spares.tsv``
+     - new: the spare map
+   * - ``ir/``
+     - the drop of both workloads on the release 1.2 layout
+
+The spare map has one line for each spare, after two comment lines, with tab-separated fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - instance
+     - ``spare_g``\ *NN*\ ``_``\ *function*\ ``_``\ *k*, as in the netlist and the DEF
+   * - cell
+     - the library cell
+   * - function
+     - ``inv``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``, ``buffer``, ``delay``, ``flop``, ``gate``, ``tiehi`` or ``tielo``
+   * - group
+     - the group number *NN*
+   * - x, y
+     - the cell's centre, in um from the die corner
+   * - scan group
+     - for a flop, the scan group of the nearest scan flop, whose clock and chains it takes when used; ``-`` otherwise
+   * - nearest chain flop
+     - for a flop, the chain, position and name of that scan flop in the chain map; ``-`` otherwise
+
+Every input of a spare is on its group's tie net, ``spare_g``\ *NN*\ ``_high`` or ``spare_g``\ *NN*\ ``_low``, and every output is open.
+A metal-only change that uses spares follows the specification, section "Using a spare", and comes with a new netlist, SPEF, timing models and chain map.
+
 Outline
 -------
 

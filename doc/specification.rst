@@ -703,3 +703,41 @@ The spares go into the release 1.1 final database in a flow stage of their own (
 
 The 1.0 and 1.1 scripts, constraints and databases stay as they are, and so do the locked RTL and testbench.
 The release 1.1 synthesized netlist is the reference for equivalence, since the spares change no function.
+
+Result
+~~~~~~
+
+The figures are from the release 1.2 flow run of run 09, on the release 1.0 and 1.1 databases that the same commit rebuilds.
+
+The pattern gives 63 groups: 30 in the column, 3 in its foot, 8 in the pocket, 8 in the west strip and 14 in the east strip.
+34 groups moved off full rows to the nearest place with room, by 0.5 to 8.5 um, and every spare lies within 3.96 um of its group's centre.
+Every logic cell lies within 19.69 um of the centre of a full group, the largest at the full top of the pocket, and within 28.74 um of a second group.
+The 126 spare flops take scan groups 0 to 3 from their nearest scan flops 26, 25, 30 and 45 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Release 1.1
+     - Release 1.2
+   * - Cells (fill, taps and memories aside)
+     - 53,423
+     - 54,431 (1,008 spares)
+   * - Cell area
+     - 9,116 um2
+     - 9,267 um2 (spares 151.6 um2, 1.64%)
+   * - Standard-cell utilization
+     - 52.53%
+     - 53.40%
+   * - Leakage at the slow corner, whole block
+     - 2.405 mW
+     - 2.426 mW (spares 21 uW)
+   * - Worst setup and hold of the sign-off modes, SS and FF
+     - +8.6 ps, +8.2 ps
+     - +8.6 ps, +8.2 ps
+   * - clk insertion delay and skew, func and shift
+     - 290.2 ps, 73.7 ps
+     - 290.2 ps, 73.7 ps
+
+No start cell moved, and only the 126 tie nets and the neighbours that the router took up were routed again.
+The spares drive nothing, so no path, clock arrival or scan chain changed, and the release repair stage found nothing to fix.
