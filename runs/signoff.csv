@@ -79,3 +79,43 @@ lookahead-shift,setup_slack_ns,0.005286
 lookahead-shift,synth_cells,47488
 lookahead-shift,timed_endpoints,114107
 lookahead-shift,wire_length_um,620908
+lookahead-spares-func,bench_block_cycles,372
+lookahead-spares-func,bench_cycles,132997
+lookahead-spares-func,bench_lanes,6
+lookahead-spares-func,bench_propagate_cycles,8
+lookahead-spares-func,bench_shift_from_ns,38
+lookahead-spares-func,bench_shift_to_ns,3695
+lookahead-spares-func,block_lane_cycles,2232
+lookahead-spares-func,cell_area_um2,9267.19
+lookahead-spares-func,core_area_um2,46425.5
+lookahead-spares-func,die_area_um2,48320.5
+lookahead-spares-func,excepted_endpoints,4148
+lookahead-spares-func,exceptions,18
+lookahead-spares-func,hold_slack_ns,0.005028
+lookahead-spares-func,max_delays_ns,0.943
+lookahead-spares-func,period_ns,0.943
+lookahead-spares-func,power_mw,74.7155
+lookahead-spares-func,setup_slack_ns,0.005207
+lookahead-spares-func,synth_cells,47911
+lookahead-spares-func,timed_endpoints,114827
+lookahead-spares-func,wire_length_um,627062
+lookahead-spares-shift,bench_block_cycles,372
+lookahead-spares-shift,bench_cycles,132997
+lookahead-spares-shift,bench_lanes,6
+lookahead-spares-shift,bench_propagate_cycles,8
+lookahead-spares-shift,bench_shift_from_ns,38
+lookahead-spares-shift,bench_shift_to_ns,3695
+lookahead-spares-shift,block_lane_cycles,2232
+lookahead-spares-shift,cell_area_um2,9267.19
+lookahead-spares-shift,core_area_um2,46425.5
+lookahead-spares-shift,die_area_um2,48320.5
+lookahead-spares-shift,excepted_endpoints,4148
+lookahead-spares-shift,exceptions,18
+lookahead-spares-shift,hold_slack_ns,0.005028
+lookahead-spares-shift,max_delays_ns,0.943
+lookahead-spares-shift,period_ns,0.943
+lookahead-spares-shift,power_mw,12.3129
+lookahead-spares-shift,setup_slack_ns,0.005207
+lookahead-spares-shift,synth_cells,47911
+lookahead-spares-shift,timed_endpoints,114827
+lookahead-spares-shift,wire_length_um,627062
