@@ -133,6 +133,20 @@ The goals measured 1,008 cells added (at most 1,058), 0 moved and 576 nets rerou
 Sign-off slack is +5.2 ps of setup and +5.0 ps of hold, the figures of release 1.1.
 ``runs/signoff.csv`` took the rows of both variants from that run.
 
+Release runs
+------------
+
+With that record committed (29551a1), ``signoff run --release`` ran on the same layout in the working checkout, beside the lock, one variant after the other:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lookahead-spares-func: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS lookahead-spares-shift: 31 passed; not applicable: antenna, rebuilt, levels
+
+They took 23 and 25 minutes.
+
 Before and after
 ----------------
 
