@@ -1,5 +1,5 @@
 09: release 1.2, spare cells in the release 1.1 layout
-=====================================================
+======================================================
 
 Release 1.2 adds groups of spare cells to the release 1.1 final database, so that a later change can be made in the metal and via layers alone (specification, section "Spare cells").
 The runs below placed the groups on their lattice in free sites of the release 1.1 layout with every start cell locked, routed only their tie nets, and ran the release repair and final stages on the result (``make spare-final``, then ``make spare-views``).
