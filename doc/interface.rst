@@ -196,8 +196,8 @@ Addresses are byte addresses. A read of an address that is not listed returns 0,
    * - 0x00
      - CAPABILITY
      - RO
-     - 0x0000_020\ *L*
-     - [3:0] number of cost lanes *L*; [15:8] version, 2 (1 in release 1.0)
+     - 0x0000_030\ *L*
+     - [3:0] number of cost lanes *L*; [15:8] version, 3 from release 1.3 (2 in release 1.1, 1 in release 1.0)
    * - 0x04
      - FRAME_SIZE
      - RW
@@ -217,12 +217,12 @@ Addresses are byte addresses. A read of an address that is not listed returns 0,
      - CONTROL
      - WO
      -
-     - [0] end of sequence; [1] clear the format error and both performance figures
+     - [0] end of sequence; [1] clear the format error, the offset-limited flag (from release 1.3) and both performance figures
    * - 0x14
      - STATUS
      - RO
      -
-     - [2:0] frames in the window; [3] drain in progress; [4] search busy; [5] size change pending; [6] BIST running; [8] format error
+     - [2:0] frames in the window; [3] drain in progress; [4] search busy; [5] size change pending; [6] BIST running; [8] format error; [9] offset limited, added in release 1.3 (see "Offset-limited flag")
    * - 0x18
      - PERF_BLOCK
      - RO
@@ -271,6 +271,24 @@ It applies to every frame whose first beat was accepted before the ``clk`` domai
 Once those frames are searched, the window is drained: the remaining frames are streamed oldest first, with two, one and then no propagation passes for a full window.
 The intake accepts no first beat of a new frame from the time the request is taken until the window is empty.
 A request with an empty window and no frame in progress completes at once.
+
+Offset-limited flag
+~~~~~~~~~~~~~~~~~~~
+
+Added in release 1.3.
+STATUS[9] tells rate control that the offset limit has acted, without reading the offsets.
+It is sticky, in the ``clk`` domain, and follows these rules on port events:
+
+* It is set at the ``clk`` edge at which an output beat is taken (``out_tvalid`` and ``out_tready`` at 1) whose offset was limited: the frame's record holds *M* > 0 and the block's offset before the limit was below -16 *M*, so that the beat carries -16 *M*.
+  A beat whose offset was exactly -16 *M* before the limit carries the same word and does not set it, nor does any beat of a frame whose record holds *M* = 0.
+  A limited offset that waits in the output, while ``out_tready`` is 0, sets nothing until its beat is taken.
+* It is cleared by a write of CONTROL with bit 1 set, at a ``clk`` edge after ``reg_req`` of the write rises and before its ``reg_ack``, and by ``rst_n``.
+  It is the only change that the write makes to it: bit 0 of the same write (end of sequence) does not clear it, nor does a drain.
+* A set and a clear that meet at one ``clk`` edge leave it set, as for the format error: the set wins.
+* A read of STATUS returns the flag as the ``clk`` domain holds it at the edge at which it takes the read, which lies after ``reg_req`` of the read rises and before its ``reg_ack``.
+  So during a frame that streams limited offsets, a read returns 1 if a limited beat was taken before its ``reg_req`` rose, and 0 if none was taken since the last clear (or reset) acted until its ``reg_ack``; a beat taken between the two may fall on either side.
+* It is kept across frames, through the drain of an end-of-sequence request and across the end of a sequence, until a clear or a reset of ``clk``.
+  ``reg_rst_n`` alone leaves it as it is, and ``rst_n`` clears it to 0 (it reads 0 in the first STATUS read after the reset, unless a limited beat was taken since).
 
 Test access port
 ----------------
@@ -348,7 +366,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - Effect of this reset alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Empties the window, drops a frame in progress and every pass, clears the format error, the performance figures and the BIST results. ``cur_tready``, ``ref_tready`` and ``out_tvalid`` are 0 from the assertion until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values, OFFSET_LIMIT among them. A snapshot that the ``reg_clk`` side has already seen is completed there, so REFRESH *P* can still advance although the frame is dropped.
+     - Empties the window, drops a frame in progress and every pass, clears the format error, the offset-limited flag (release 1.3), the performance figures and the BIST results. ``cur_tready``, ``ref_tready`` and ``out_tvalid`` are 0 from the assertion until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values, OFFSET_LIMIT among them. A snapshot that the ``reg_clk`` side has already seen is completed there, so REFRESH *P* can still advance although the frame is dropped.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - Returns every register to its reset value and abandons a transfer in progress without an acknowledge. A snapshot that the ``clk`` domain has started takes either every register's value from before the reset or every reset value, never a mix. Frames already started keep their records.
