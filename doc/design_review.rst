@@ -316,3 +316,61 @@ The findings S1 to S11 follow. The remaining cases passed: four flops fit every 
      - A point moved off a frame store put 12 spares in the soft blockage at a pin channel mouth, which placement keeps clear for the channel wires.
      - The mouth blockages count as taken when a group is placed.
      - ``flow/spares.tcl``; run 09.
+
+Release 1.3 metal change
+------------------------
+
+The change plan (specification, section "Release 1.3 metal change", with the pin map ``eco/offset_limited_spares.tsv``) was given, with the requirements, the specification and the release 1.2 netlist, layout, spare map and chain map, to a reviewer who had no part in it, before the stage scripts were committed.
+The reviewer proved the function of every release 1.2 net that the map names against the RTL by SAT on its cone (``net14542`` is ``limited`` with a strict compare, and the same proof with >= fails), and estimated timing with the map applied to the release 1.2 layout at SS and FF on placement wire estimates, without parasitics or derates.
+These cases held: a set and a clear in one cycle (the set wins, as for the format error); a STATUS read that crosses while the flag sets (``status_holding[9]`` takes the flag at ``cross_take``, at least two ``clk`` edges after ``reg_req`` rises and before ``reg_ack``); hold at FF on the new short paths (+33.5 ps from ``skid_limited`` to ``output_limited``, +45.0 ps on the flag's own loop, +22.5 ps on the tightest new scan link); the set path from ``out_tready`` (+487 ps of setup at SS); a tie net split between used and unused spares (every tie net keeps a load); DRC where a tie via is cut (the tie nets are routed again whole); and gate simulation from random starts (the flag is reset, and an unknown ``output_limited`` or ``skid_limited`` is masked until its register loads).
+The findings M1 to M8 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - medium
+     - The plan gives no map from the spare flops (``spare_g09_flop_0`` and the others) to the registers of the reference netlist (``u_qp_output.skid_limited`` and the others), so equivalence could fail on names.
+     - None needed in the layout: the sign-off's equivalence matches renamed registers by their function, and each spare flop keeps its register's polarity. The instances keep their spare names, which the spare map and base layers follow.
+     - ``signoff run --only equiv`` and the whole sign-off (run 10).
+   * - M2
+     - medium
+     - M2 to M4 for the long nets breaks the plan's rule that a long net through a spare buffer runs on M6 or M7, and the plan has no fallback if the router finds no way in M2 to M4.
+     - The specification states the exception with its cost (about 36 ps on M4 against 19 ps on M6 for the 131 um net, at about +490 ps of slack). The layers are a setting of the stage (``METAL_LAYERS``), so a wider range can be taken, with the kept layers of the sign-off following it.
+     - Run 10 (0 router violations on M2 to M4); sign-off slack and ``frozen``.
+   * - M3
+     - medium
+     - ``make check-spares`` checks every spare against the group table, so it fails on a used spare and on the AOI22 input moved to the tie-high net, and ``make check-clocks`` gains three sinks.
+     - The spare check takes the spare map with its column of use (``--used``), checks a used spare only for open inputs and a driven output, judges the plan over the complete groups and reports the reach left to the groups that are still full. The clock check counts the used flops as sinks.
+     - ``make metal-checks``; ``make checks-bad`` (a used-layout DEF with a floating spare flop clock).
+   * - M4
+     - medium
+     - The chain map of release 1.2 no longer holds: positions after each stitch move, and chain 15 gains three inverting flops, so a flush test that takes the old map fails on it.
+     - The stage traces every chain from ``scan_in`` to ``scan_out`` after the edits, checks that the used flops are on chains of their clock's scan group and that the lengths stay within 5%, and writes the map again. The flush test takes each chain's polarity from the map.
+     - ``make metal-checks`` (flush test on the new map, floorplan and scan check).
+   * - M5
+     - low
+     - The spare map gives the flag's flop scan group 1 (its nearest chain flop), but the plan clocks it from a group 3 leaf and stitches it into chain 15.
+     - The flop takes the scan group of the link that it joins (chain 15 beside ``clear_request``, scan group 3), and its clock and chain agree. The specification says so.
+     - ``flow/metal.tcl`` (clock group against chain group); the floorplan and scan check (no flop on a chain of another group).
+   * - M6
+     - low
+     - The plan calls ``_08280_`` the format error's own term, but it feeds the clears of the performance figures.
+     - The specification describes it as ``rst & !clear_request``, which the reviewer proved.
+     - Specification, section "Release 1.3 metal change".
+   * - M7
+     - low
+     - The group 9 flops' chain neighbours take their scan enable from ``net10852``, not ``net10854`` as the plan says.
+     - ``net10852`` has wire on M5, and routing it again would change the M5 mask, so the flops take ``net10854``, the scan enable of the output valid and skid valid flops 8 um above them. Both were proven equal to ``scan_en``, and the specification names the net and the reason.
+     - The floorplan and scan check (every scan flop on ``scan_en``); the flush test.
+   * - M8
+     - low
+     - The plan does not show that the gates whose leaves take the new flops are not the latest sinks' (about 1.7 ps more on the output register gate's sinks).
+     - ``make check-clocks`` on the release 1.3 layout.
+     - Run 10: earliest and latest sink as in release 1.2 (216.5 and 290.2 ps), skew 73.7 ps in func and shift.

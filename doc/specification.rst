@@ -741,3 +741,115 @@ The 126 spare flops take scan groups 0 to 3 from their nearest scan flops 26, 25
 
 No start cell moved, and only the 126 tie nets and the neighbours that the router took up were routed again.
 The spares drive nothing, so no path, clock arrival or scan chain changed, and the release repair stage found nothing to fix.
+
+Release 1.3 metal change
+------------------------
+
+Release 1.3 adds the offset-limited flag (STATUS[9] and CAPABILITY version 3 in the interface document) to the release 1.2 layout with its spares, in the signal metal and via layers alone.
+No cell is added, removed, resized or moved, fill included.
+
+Logic
+~~~~~
+
+The patched RTL has three new registers in ``u_qp_output``.
+``skid_limited`` and ``output_limited`` carry the limit's compare result beside the offset in the skid and output registers, on the same enables, so that the flag can follow the beat that is taken.
+``status_offset_limited`` is the flag, with a synchronous reset and a set that wins over the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - ``skid_limited``
+     - ``limited``, when the skid register loads
+   * - ``output_limited``
+     - ``skid_valid ? skid_limited : limited``, when the output register loads
+   * - ``status_offset_limited``
+     - ``rst & (set | flag & !clear_request)``, with ``set = output_valid & out_tready & output_limited``
+
+The register port takes the flag into STATUS bit 9 when the ``clk`` side takes a STATUS read (``cross_command[3:2]`` = 01), and sets read data bit 8 for CAPABILITY.
+The change reuses nets of the release 1.2 netlist found from the cones of the changed registers in the patched netlist.
+``net14542`` is the compare result ``limited`` of the output pipeline, and the output multiplexers already have ``skid_valid`` in both polarities (``eco_net_208``, ``net14505``).
+STATUS bit 9 of release 1.2 is 0 for a STATUS read, and read data bit 8 is 0 for a CAPABILITY read, so in both cases the new term can be added by an exclusive OR or an OR without a priority.
+
+Spares
+~~~~~~
+
+Three groups take the change: group 9 beside the output registers, group 4 beside the register port, and group 6 beside the compare, whose buffer drives the compare result to group 9.
+The pin-level map is ``eco/offset_limited_spares.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``spare_g06_buffer_0``
+     - ``limited`` to the output registers (72 um)
+     - ``net14542``
+   * - ``spare_g09_flop_0``
+     - ``skid_limited``
+     - D ``limited``, clock ``u_qp_output._0376_`` (a skid register gate)
+   * - ``spare_g09_inv_0``
+     - ``!limited``
+     - ``limited``
+   * - ``spare_g09_aoi22_0``
+     - ``output_limited`` next state
+     - ``skid_valid``, ``!skid_limited``, ``!skid_valid``, ``!limited``
+   * - ``spare_g09_flop_1``
+     - ``output_limited``
+     - clock ``u_qp_output._0379_`` (an output register gate)
+   * - ``spare_g09_nor2_0``
+     - ``out_tready & output_limited``
+     - ``!out_tready`` (``u_qp_output._0440_``), ``!output_limited``
+   * - ``spare_g09_nand2_1``
+     - ``!set``
+     - ``output_valid`` (``u_qp_output._0439_``)
+   * - ``spare_g09_buffer_0``
+     - ``!set`` to the register port (131 um)
+     -
+   * - ``spare_g04_inv_1``
+     - ``!(rst & !clear_request)``
+     - ``_08280_`` (``rst & !clear_request``, which clears the performance figures)
+   * - ``spare_g04_oai22_0``
+     - flag next state, ``(rst & set) | (flag & rst & !clear_request)``
+     - ``!rst`` (``net10874``), ``!set``, ``!flag``
+   * - ``spare_g04_flop_0``
+     - ``status_offset_limited``
+     - clock ``clknet_leaf_126_u_clock_control__07_``, a leaf of scan group 3 that clocks ``clear_request``
+   * - ``spare_g04_nand2_0``, ``spare_g04_nor2_0``
+     - ``flag & (cross_command[3:2] == 01)``
+     - ``cross_command[2]`` (``u_register_port._270_``), ``!cross_command[3]`` (``u_register_port._036_``)
+   * - ``spare_g04_xor2_0``
+     - STATUS bit 9 into ``status_holding[9]``
+     - its release 1.2 next state ``u_register_port._305_``
+   * - ``spare_g04_aoi22_0`` (as AOI21, B2 to the tie-high net), ``spare_g04_inv_0``
+     - read data bit 8 into ``read_data[8]``
+     - its release 1.2 next state ``eco_net_649``, read data bit 9's ``eco_net_654`` and ``!cross_request`` (``u_register_port._043_``)
+
+Every flop keeps the polarity of its register, since the flops have only ``QN`` and equivalence compares registers as they are.
+The spare flops keep their names, and equivalence matches them to the new registers by function.
+Each used flop joins chain 15, the scan group 3 chain of its clock: the two group 9 flops between ``skid_offset[7]`` and ``skid_offset[9]``, and the flag between ``u_clk_sync.data_out[0]`` and ``clear_request``, links without hold buffers.
+The flag's flop takes the scan group of that link, group 3, although the release 1.2 spare map gives it group 1 after its nearest chain flop, so its clock and chain agree.
+The flag takes the scan enable of its chain neighbours (``net9176``).
+The group 9 flops take ``net10854``, the scan enable of the output valid and skid valid flops 8 um above them, because the net of their chain neighbours (``net10852``) has wire on M5.
+Chain 15 grows from 704 to 707 flops, against 723 at most.
+The stage traces every chain again after the edits and writes the chain map, and the flush test takes each chain's polarity from it.
+
+Layers
+~~~~~~
+
+Every net that the change touches is routed again whole: the 16 new nets, the 20 nets of the release 1.2 layout that gain or lose a pin, and the five tie nets of the three groups that lose pins.
+None of the nets of the release 1.2 layout among them has wire above M4, and M4 has the resistance of M5 (about 20 ohm/um), so the changed nets may use M2 to M4.
+The two long nets run on M4 behind a group buffer, for about 36 ps of wire on the longer one against about 19 ps on M6, with about 490 ps of setup slack on its path.
+The plan's rule for a long net through a spare buffer (section "Groups", M6 or M7) is set aside for them, because keeping M5 to M7 saves three metal and three via masks.
+Each new via to a cell pin is kept inside the pin, so that the M1 mask does not change.
+The masks of M2, M3, M4, V1, V2 and V3 change, and M1, M5 to M9 and V4 to V8 stay as they are.
+Every other net keeps its wiring: the changed nets are routed in a copy of the layout in which all other nets are special nets, which the router only avoids, and their routes are put back into the layout.
+
+Timing
+~~~~~~
+
+The set path starts at the ``out_tready`` port, with 40% of the period for its input delay, and crosses 131 um to the flag.
+The flag's other paths, the output registers' and the register port's are register to register in ``clk`` or ``reg_clk``.
+A short path at FF is fixed by a group's delay cell, inverters or buffer, or by the layer or path of a changed net, never by a new cell.
