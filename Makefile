@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco-views spare-views
+all: views eco-views spare-views metal-views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -378,6 +378,156 @@ $(SPARE_VIEWS)/stamp.done: $(SPARE_VIEWS)/stamp
 	@ls $(SPARE_VIEWS)/files
 	@touch $@
 
+# release 1.3: the offset-limited flag as a metal-only change of the release 1.2 layout
+# Its sources are those of release 1.1 with eco/offset_limited.patch on top, and its cases come from the
+# patched generator. The release 1.1 faults are applied to these sources too, beside the flag's own.
+METAL_BUILD := $(BUILD)/v1.3
+METAL_SRC := $(METAL_BUILD)/src
+METAL_PATCH := eco/offset_limited.patch
+METAL_DESIGN_JSON := eco/metal_design.json
+METAL_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_DESIGN_JSON))
+
+.PHONY: metal-sources metal-synth
+metal-sources: $(METAL_SRC)/applied
+metal-synth: $(METAL_BUILD)/synth/$(TOP).v
+
+$(METAL_SRC)/stamp: $(ECO_PATCH) $(METAL_PATCH) $(ECO_SOURCES) $(wildcard eco/faults/*.patch eco/metal_faults/*.patch) FORCE
+	$(call stamp,$(TOP))
+
+$(METAL_SRC)/applied: $(METAL_SRC)/stamp
+	@rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests $(METAL_BUILD)/faults
+	@cp -r rtl tb model tests $(METAL_SRC)/
+	@patch -s -p1 -d $(METAL_SRC) < $(ECO_PATCH)
+	@patch -s -p1 -d $(METAL_SRC) < $(METAL_PATCH)
+	@rm -rf $(METAL_SRC)/tests/cases
+	@cd $(METAL_SRC) && python3 -B tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
+	@mkdir -p $(METAL_BUILD)/faults
+	@for fault in eco/faults/*.patch; do sed 's|build/v1\.1/src/|build/v1.3/src/|g' $$fault > $(METAL_BUILD)/faults/$$(basename $$fault); done
+	@touch $@
+
+# synthesis of the patched RTL, with the release script and constraints: the reference for equivalence
+$(METAL_BUILD)/synth/stamp: $(METAL_SRC)/applied $(SDC_FILES) $(SYNTH_SCRIPT) $(METAL_DESIGN_JSON) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(TOP))
+
+$(METAL_BUILD)/synth/$(TOP).v: $(METAL_BUILD)/synth/stamp
+	@rm -rf $(METAL_BUILD)/synth/stages
+	$(call logged,env DESIGN_TOP=$(TOP) RTL_FILES="$(METAL_RTL)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(METAL_BUILD)/synth THREADS=$(THREADS) $(SYNTH_RUN),$(METAL_BUILD)/synth/synth.log)
+	@grep -E '$(SYNTH_SUMMARY)' $(METAL_BUILD)/synth/synth.log || true
+
+# the change on the release 1.2 final database
+# Pins move as eco/offset_limited_spares.tsv says, and the nets that gain or lose a pin are routed whole,
+# on METAL_LAYERS alone, in a copy of the layout where every other net is a special net. Their routes
+# are then spliced into the layout. The stage runs on four threads whatever THREADS is, so that its
+# result does not change with it.
+METAL_MAP := eco/offset_limited_spares.tsv
+METAL_LAYERS ?= M2-M4
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: metal-edit metal-route metal metal-repair metal-final metal-views
+metal-edit: $(METAL_BUILD)/edit/edit.odb
+metal-route: $(METAL_BUILD)/route/routed.def
+metal: $(METAL_BUILD)/metal/metal.odb
+metal-repair: $(METAL_BUILD)/eco/eco.odb
+metal-final: $(METAL_BUILD)/final/$(TOP).gds
+metal-views: $(METAL_BUILD)/views/stamp.done
+
+$(METAL_BUILD)/edit/stamp: $(SPARE_BUILD)/final/final.odb $(SPARE_BUILD)/spares/spare_map.tsv $(ECO_BUILD)/patch/scan_chains.tsv \
+		$(METAL_MAP) flow/metal.tcl $(SETUP) $(SDC_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(METAL_BUILD)/edit/edit.odb: private override THREADS = 4
+$(METAL_BUILD)/edit/edit.odb: $(METAL_BUILD)/edit/stamp
+	@rm -rf $(METAL_BUILD)/edit/reports
+	$(call logged,env STAGE_DIR=$(METAL_BUILD)/edit DESIGN_TOP=$(TOP) SDC_FILE=$(FLOW_SDC) INPUT_DB=$(SPARE_BUILD)/final/final.odb \
+		CHANGE_MAP=$(METAL_MAP) CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv SPARE_MAP=$(SPARE_BUILD)/spares/spare_map.tsv \
+		$(PNR_RUN) flow/metal.tcl,$(METAL_BUILD)/edit/edit.log)
+	@cat $(METAL_BUILD)/edit/reports/edit.txt
+
+$(METAL_BUILD)/edit/scan_chains.tsv $(METAL_BUILD)/edit/spare_map.tsv $(METAL_BUILD)/edit/changed_nets.txt: $(METAL_BUILD)/edit/edit.odb ;
+
+$(METAL_BUILD)/route/stamp: $(METAL_BUILD)/edit/edit.odb flow/metal_hold.py flow/metal_route.tcl $(SETUP) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(METAL_LAYERS))
+
+$(METAL_BUILD)/route/routed.def: private override THREADS = 4
+$(METAL_BUILD)/route/routed.def: $(METAL_BUILD)/route/stamp
+	@rm -rf $(METAL_BUILD)/route/reports
+	$(call logged,python3 flow/metal_hold.py hold $(METAL_BUILD)/edit/edit.def $(METAL_BUILD)/edit/changed_nets.txt $(TECH_LEF) \
+		$(METAL_BUILD)/route/held.def,$(METAL_BUILD)/route/hold.log)
+	$(call logged,env STAGE_DIR=$(METAL_BUILD)/route HELD_DEF=$(METAL_BUILD)/route/held.def METAL_LAYERS=$(METAL_LAYERS) \
+		$(PNR_RUN) flow/metal_route.tcl,$(METAL_BUILD)/route/route.log)
+	@grep -E '^\[INFO DRT-0199\]|Number of violations|Total wire length' $(METAL_BUILD)/route/route.log | tail -4
+
+$(METAL_BUILD)/metal/stamp: $(METAL_BUILD)/route/routed.def flow/metal_hold.py flow/metal_load.tcl $(SETUP) $(SDC_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(METAL_BUILD)/metal/metal.odb: private override THREADS = 4
+$(METAL_BUILD)/metal/metal.odb: $(METAL_BUILD)/metal/stamp
+	@rm -rf $(METAL_BUILD)/metal/reports && mkdir -p $(METAL_BUILD)/metal/reports
+	$(call logged,python3 flow/metal_hold.py splice $(METAL_BUILD)/edit/edit.def $(METAL_BUILD)/route/routed.def \
+		$(METAL_BUILD)/edit/changed_nets.txt $(METAL_BUILD)/metal/metal.def,$(METAL_BUILD)/metal/splice.log)
+	$(call logged,env STAGE_DIR=$(METAL_BUILD)/metal METAL_DEF=$(METAL_BUILD)/metal/metal.def CHANGE_MAP=$(METAL_MAP) \
+		SDC_FILE=$(FLOW_SDC) $(PNR_RUN) flow/metal_load.tcl,$(METAL_BUILD)/metal/load.log)
+	$(call logged,python3 flow/metal_hold.py compare $(SPARE_BUILD)/final/$(TOP).def $(METAL_BUILD)/metal/metal.def \
+		$(METAL_BUILD)/edit/changed_nets.txt $(METAL_BUILD)/metal/reports/compare.txt,$(METAL_BUILD)/metal/compare.log)
+	@cat $(METAL_BUILD)/metal/reports/metal.txt $(METAL_BUILD)/metal/compare.log
+
+# the release repair stage reports on the change and must find nothing to fix, since it adds cells
+$(METAL_BUILD)/eco/stamp: $(METAL_BUILD)/metal/metal.odb flow/eco.tcl flow/final_timing.tcl flow/clock_report.tcl $(SETUP) \
+		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(METAL_BUILD)/eco/eco.odb: private override THREADS = 4
+$(METAL_BUILD)/eco/eco.odb: $(METAL_BUILD)/eco/stamp
+	@rm -rf $(METAL_BUILD)/eco/reports $(METAL_BUILD)/eco/*.log $(METAL_BUILD)/eco/repair_*
+	$(call logged,$(call layout,eco,INPUT_DB=$(METAL_BUILD)/metal/metal.odb CORNERS="slow fast" STAGE_DIR=$(METAL_BUILD)/eco \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)),$(METAL_BUILD)/eco/eco.log)
+	@cat $(METAL_BUILD)/eco/reports/eco.txt
+	@grep -q '^nothing to fix' $(METAL_BUILD)/eco/reports/eco.txt && cmp -s $@ $(METAL_BUILD)/metal/metal.odb || \
+		{ rm -f $@; echo "$(METAL_BUILD)/eco: the repair stage would change the metal-only release; mend the miss with spares or wiring"; exit 1; }
+
+# final layout, netlist and parasitics, timing, the merged GDS and a picture with the used spares marked
+metal_final_timing = env INPUT_DB=$(METAL_BUILD)/final/final.odb SPEF=$(METAL_BUILD)/final/$(TOP).spef MODE=$(1) \
+	MODE_SDC=constraints/$(1).sdc CORNERS=$(2) REPORT=$(METAL_BUILD)/final/reports/timing_$(1)_$(2).txt STAGE_DIR=$(METAL_BUILD)/final \
+	$(PNR_RUN) flow/final_timing.tcl
+
+$(METAL_BUILD)/final/stamp: $(METAL_BUILD)/eco/eco.odb flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl flow/merge_gds.py \
+		flow/layout_image.py $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(METAL_BUILD)/final/$(TOP).gds: $(METAL_BUILD)/final/stamp
+	$(call logged,$(call layout,final,INPUT_DB=$(METAL_BUILD)/eco/eco.odb STAGE_DIR=$(METAL_BUILD)/final),$(METAL_BUILD)/final/final.log)
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call logged,$(call metal_final_timing,$(mode),$(corner)),$(METAL_BUILD)/final/timing_$(mode)_$(corner).log)$(newline)))
+	$(foreach mode,func shift,$(call logged,$(call clock_report,$(METAL_BUILD)/final/final.odb,$(mode),$(METAL_BUILD)/final/reports/clock_$(mode).txt,SPEF=$(METAL_BUILD)/final/$(TOP).spef),$(METAL_BUILD)/final/clock_$(mode).log)$(newline))
+	@awk -F'\t' '!/^#/ && $$9 != "-" {print $$1}' $(METAL_BUILD)/edit/spare_map.tsv > $(METAL_BUILD)/final/used_spares.txt
+	$(call logged,klayout -zz -r flow/layout_image.py -rd design=$(abspath $(METAL_BUILD)/final/$(TOP).def) \
+		-rd lefs="$(KIT_LEFS)" -rd added=$(abspath $(METAL_BUILD)/final/used_spares.txt) -rd added_label="used spares" \
+		-rd nets=$(abspath $(METAL_BUILD)/edit/changed_nets.txt) -rd out=$(abspath $(METAL_BUILD)/final/layout.png),$(METAL_BUILD)/final/layout_image.log)
+	$(call logged,klayout -zz -r flow/merge_gds.py -rd design=$(abspath $(METAL_BUILD)/final/$(TOP).def) \
+		-rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+		-rd top=$(TOP) -rd empty='fakeram.*' -rd out=$(abspath $@),$(METAL_BUILD)/final/merge_gds.log)
+	@cat $(METAL_BUILD)/final/reports/cells.txt $(foreach mode,$(MODES),$(foreach corner,slow fast,$(METAL_BUILD)/final/reports/timing_$(mode)_$(corner).txt)) \
+		$(METAL_BUILD)/final/reports/clock_func.txt $(METAL_BUILD)/final/reports/clock_shift.txt
+
+# hand-off views of release 1.3, with the new chain map and the spare map with the used spares marked
+METAL_VIEWS := $(METAL_BUILD)/views
+
+$(METAL_VIEWS)/stamp: $(METAL_BUILD)/final/$(TOP).gds $(METAL_BUILD)/edit/scan_chains.tsv flow/views.tcl flow/views_sdc.tcl $(SETUP) \
+		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+	$(call stamp,$(TOOL_VERSIONS))
+
+$(METAL_VIEWS)/stamp.done: $(METAL_VIEWS)/stamp
+	@rm -rf $(METAL_VIEWS)/files && mkdir -p $(METAL_VIEWS)/files
+	$(foreach corner,slow fast,$(call logged,env INPUT_DB=$(METAL_BUILD)/final/final.odb CORNERS=$(corner) VIEWS_DIR=$(METAL_VIEWS)/files \
+		DESIGN_TOP=$(TOP) STAGE_DIR=$(METAL_VIEWS) $(PNR_RUN) flow/views.tcl,$(METAL_VIEWS)/views_$(corner).log)$(newline))
+	$(foreach mode,$(MODES),$(call logged,env INPUT_DB=$(METAL_BUILD)/final/final.odb SPEF=$(METAL_BUILD)/final/$(TOP).spef MODE=$(mode) \
+		MODE_SDC=constraints/$(mode).sdc VIEWS_DIR=$(METAL_VIEWS)/files DESIGN_TOP=$(TOP) STAGE_DIR=$(METAL_VIEWS) \
+		$(PNR_RUN) flow/views_sdc.tcl,$(METAL_VIEWS)/sdc_$(mode).log)$(newline))
+	@cp $(METAL_BUILD)/final/$(TOP).v $(METAL_BUILD)/final/$(TOP).gds $(METAL_VIEWS)/files/
+	@cp $(METAL_BUILD)/edit/scan_chains.tsv $(METAL_VIEWS)/files/$(TOP)_scan_chains.tsv
+	@cp $(METAL_BUILD)/edit/spare_map.tsv $(METAL_VIEWS)/files/$(TOP)_spares.tsv
+	@ls $(METAL_VIEWS)/files
+	@touch $@
+
 # IR drop of both workloads from the sign-off's own output, for the hand-off views
 # The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders
 # are named from there.
@@ -424,22 +574,27 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
-# The bench, mutants and coverage of release 1.1 run on the patched sources beside the flow, and their
-# output follows at the end.
-.PHONY: eco-function
+# The bench, mutants and coverage of releases 1.1 and 1.3 run on their patched sources beside the flow,
+# and their output follows at the end.
+.PHONY: eco-function metal-function
 ci:
 	@mkdir -p $(BUILD)
 	@status=0; \
 	$(MAKE) --no-print-directory eco-function > $(BUILD)/eco_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory metal-function > $(BUILD)/metal_function.log 2>&1 & metal=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def || status=1; \
 	wait $$function || status=1; \
-	cat $(BUILD)/eco_function.log; \
+	wait $$metal || status=1; \
+	cat $(BUILD)/eco_function.log $(BUILD)/metal_function.log; \
 	exit $$status
 
 eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
+
+metal-function: metal-sources
+	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
 # sign-off outside CI
 # make signoff rebuilds the databases of every release in order, each the start of the next, and runs
@@ -454,8 +609,13 @@ ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final/$(TOP).v CHECK_DEF=$(ECO_BUILD)/fi
 SPARE_CHECKS = CHECK_NETLIST=$(SPARE_BUILD)/final/$(TOP).v CHECK_DEF=$(SPARE_BUILD)/final/$(TOP).def \
 	CHECK_DB=$(SPARE_BUILD)/final/final.odb CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	CHECKS=$(SPARE_BUILD)/checks SPARE_DEF=$(SPARE_BUILD)/final/$(TOP).def
-.PHONY: signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views
-signoff-inputs: views eco-views spare-views
+METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
+METAL_CHECKS = CHECK_NETLIST=$(METAL_BUILD)/final/$(TOP).v CHECK_DEF=$(METAL_BUILD)/final/$(TOP).def \
+	CHECK_DB=$(METAL_BUILD)/final/final.odb CHAIN_MAP=$(METAL_BUILD)/edit/scan_chains.tsv DESIGN_JSON=$(METAL_DESIGN_JSON) \
+	CHECKS=$(METAL_BUILD)/checks SPARE_DEF=$(METAL_BUILD)/final/$(TOP).def SPARE_USED=$(METAL_BUILD)/edit/spare_map.tsv \
+	MASK_BEFORE=$(SPARE_BUILD)/final/$(TOP).gds MASK_AFTER=$(METAL_BUILD)/final/$(TOP).gds
+.PHONY: signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
+signoff-inputs: views eco-views spare-views metal-views
 	@python3 signoff/scripts/bump_sources.py $(BUILD)/pdn/bumps.txt > $(BUILD)/pdn/bumps.toml
 	@cmp -s $(BUILD)/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
 		$(BUILD)/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }
@@ -465,10 +625,10 @@ signoff-inputs: views eco-views spare-views
 
 signoff: signoff-inputs
 	@status=0; \
-	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SPARE_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory spare-checks || status=1; \
-	$(MAKE) --no-print-directory spare-ir-views || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory metal-ir-views || status=1; \
 	exit $$status
 
 signoff-all: signoff-inputs
@@ -485,6 +645,10 @@ signoff-all: signoff-inputs
 	signoff run $(SPARE_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory spare-checks || status=1; \
 	$(MAKE) --no-print-directory spare-ir-views || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory metal-ir-views || status=1; \
 	exit $$status
 
 # the project's own scripts on the layout of release 1.1, with the floorplan and scan check of its
@@ -507,6 +671,22 @@ spare-checks:
 		$(PNR_RUN) flow/check_floorplan.tcl > $(SPARE_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^(met |MISS)|^floorplan check' $(SPARE_BUILD)/final/check_floorplan.log; \
 	exit $$status
+
+# the project's own scripts on the layout of release 1.3: the release 1.2 checks with the new chain map,
+# the spares with the used ones counted, the masks against release 1.2, and the floorplan and scan check
+metal-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(METAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares $(METAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-masks $(METAL_CHECKS) || status=1; \
+	env INPUT_DB=$(METAL_BUILD)/final/final.odb FLOORPLAN_REPORT=$(BUILD)/floorplan/floorplan.txt STAGE_DIR=$(METAL_BUILD)/edit ROUTED=1 \
+		$(PNR_RUN) flow/check_floorplan.tcl > $(METAL_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(met |MISS)|^floorplan check' $(METAL_BUILD)/final/check_floorplan.log; \
+	exit $$status
+
+metal-ir-views:
+	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-metal-func IR_RUN_SHIFT=build/signoff/$(TOP)-metal-shift \
+		IR_VIEWS_DIR=$(METAL_VIEWS)/files/ir
 
 spare-ir-views:
 	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-spares-func IR_RUN_SHIFT=build/signoff/$(TOP)-spares-shift \

@@ -4,7 +4,8 @@ import sys
 import pya
 
 # Called as klayout -zz -r flow/layout_image.py -rd design=DEF -rd lefs="..." -rd out=PNG [-rd width=PIXELS]
-# [-rd added=FILE [-rd added_label=TEXT]], where FILE lists cells to mark, one name a line as the DEF gives it
+# [-rd added=FILE [-rd added_label=TEXT]] [-rd nets=FILE], where FILE lists cells or nets to mark, one name a
+# line as the DEF gives it
 
 # memories by role
 roles = {f"u_band_{index}": f"band {index}" for index in range(3)}
@@ -70,6 +71,11 @@ rows = []
 components = {}
 pins = {}
 clock_nets = {}
+marked_names = set()
+if "nets" in globals():
+    with open(nets) as listing:
+        marked_names = {line.split()[0] for line in listing if line.strip()}
+marked_nets = {}
 section = None
 statement = []
 with open(design) as source:
@@ -101,10 +107,12 @@ with open(design) as source:
             continue
         joined = " ".join(statement)
         statement = []
-        if section == "NETS" and "+ USE CLOCK" not in joined:
-            continue
         words = joined.split()
         name = words[1]
+        if section == "NETS" and name in marked_names:
+            marked_nets[name] = words
+        if section == "NETS" and "+ USE CLOCK" not in joined:
+            continue
         place = [index for index, word in enumerate(words) if word in ("PLACED", "FIXED")]
         if section == "COMPONENTS" and place:
             components[name] = (words[2], float(words[place[0] + 2]) / dbu, float(words[place[0] + 3]) / dbu,
@@ -278,6 +286,11 @@ if "added" in globals():
         fail(f"{len(missing)} marked cells are not in the design, such as {missing[0]}")
     caption = added_label if "added_label" in globals() else "cells added in release 1.1"
     captions.append(f"{caption} ({len(added_cells)})")
+if marked_names:
+    missing = sorted(marked_names - set(marked_nets))
+    if missing:
+        fail(f"{len(missing)} marked nets are not in the design, such as {missing[0]}")
+    captions.append(f"changed nets ({len(marked_nets)})")
 legend_rows = (len(captions) + 1) // 2
 first_caption = advance * max(len(caption) for caption in captions[:legend_rows])
 second_caption = advance * max(len(caption) for caption in captions[legend_rows:])
@@ -352,10 +365,14 @@ for instance in staggers:
 clock_pin = pins.get("clk")
 if clock_pin:
     insert(trunk_layer, pya.DBox(clock_pin, clock_pin).enlarged(3 * line))
+changed_layer = layer(0x008b8b)
 added_layer = layer(0xe0007f)
+for words in marked_nets.values():
+    for start, end in wires(words):
+        insert(changed_layer, pya.DPath([start, end], wire_width / 2, wire_width / 4, wire_width / 4))
 for instance in added_cells:
     centre = placed_box(instance).center()
-    insert(added_layer, pya.DBox(centre, centre).enlarged(2 * line))
+    insert(added_layer, pya.DBox(centre, centre).enlarged((3.5 if marked_nets else 2) * line))
 
 # labels
 # The font draws a dot at each text origin in the layer's frame colour, so every text layer takes the
@@ -420,7 +437,8 @@ def mark(box):
 keys = [outline, lambda box: insert(memory_layer, box)]
 keys += [lambda box, unit=unit: insert(density_layers[unit][1], box) for unit, _, _ in units]
 keys += [lambda box: insert(region_layer, box), bar(trunk_layer), mark, bar(feed_layer)]
-keys += [lambda box: insert(added_layer, pya.DBox(box.center(), box.center()).enlarged(2.5 * line))]
+keys += [lambda box: insert(added_layer, pya.DBox(box.center(), box.center()).enlarged(2.5 * line))] if added_cells else []
+keys += [bar(changed_layer)] if marked_nets else []
 pitch = 1.8 * text_size
 legend_top = die.bottom - 1.5 * text_size
 second_column = die.left + (2.8 + first_caption + 3) * text_size
