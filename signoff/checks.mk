@@ -103,10 +103,26 @@ SPARE_REACH_UM := 20
 SPARE_MAX_PERCENT := 2
 MACRO_HALO_UM := 2 1.08
 
+METAL_SPARE_DEF ?= $(BUILD)/v1.3/final/$(TOP).def
+METAL_NETLIST ?= $(BUILD)/v1.3/final/$(TOP).v
+METAL_CHAIN_MAP ?= $(BUILD)/v1.3/edit/scan_chains.tsv
+METAL_SPARE_USED ?= $(BUILD)/v1.3/edit/spare_map.tsv
+
 .PHONY: check-spares
 check-spares:
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_plan.py --def $(SPARE_DEF) --lef $(LAYOUT_LEFS) --group $(SPARE_GROUP) \
-		--reach $(SPARE_REACH_UM) --max-percent $(SPARE_MAX_PERCENT) --halo $(MACRO_HALO_UM)
+		--reach $(SPARE_REACH_UM) --max-percent $(SPARE_MAX_PERCENT) --halo $(MACRO_HALO_UM) $(if $(SPARE_USED),--used $(SPARE_USED))
+
+# masks of a metal-only change against its start, flat and layer by layer, in the kit's layer names
+MASK_BEFORE ?= $(BUILD)/v1.2/final/$(TOP).gds
+MASK_AFTER ?= $(BUILD)/v1.3/final/$(TOP).gds
+MASK_MAY_CHANGE := M2 M3 M4 V1 V2 V3
+MASK_LYT = $(CHECK_PLATFORM)/KLayout/asap7.lyt
+
+.PHONY: check-masks
+check-masks:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/mask_compare.py --before $(MASK_BEFORE) --after $(MASK_AFTER) --lyt $(MASK_LYT) \
+		--may-change $(MASK_MAY_CHANGE) --jobs 4
 
 # memory BIST through the TAP, clean and with a planted fault
 check-bist: $(VT_MODELS)
@@ -166,4 +182,12 @@ checks-bad: $(VT_MODELS)
 	$(call expect_failure,spares_untied,$(check_make) check-spares SPARE_DEF=$(BAD)/spare_untied.def,spares: untied: spare_g[0-9]+_flop_[0-9]+/CLK floating)
 	@$(plant) spare-incomplete --input $(SPARE_DEF) --output $(BAD)/spare_incomplete.def
 	$(call expect_failure,spares_incomplete,$(check_make) check-spares SPARE_DEF=$(BAD)/spare_incomplete.def,spares: group [0-9]+: xor2 0 of 1)
+	@$(plant) spare-untied --input $(METAL_SPARE_DEF) --output $(BAD)/spare_used_untied.def
+	$(call expect_failure,spares_used,$(check_make) check-spares SPARE_DEF=$(BAD)/spare_used_untied.def \
+		SPARE_USED=$(METAL_SPARE_USED),spares: untied: spare_g[0-9]+_flop_[0-9]+/CLK floating)
+	@$(plant) open-pin --input $(METAL_NETLIST) --instance spare_g04_flop_0 --pin D --output $(BAD)/flag_open.v
+	$(call expect_failure,reset_flag,$(check_make) check-reset CHECK_NETLIST=$(BAD)/flag_open.v CHAIN_MAP=$(METAL_CHAIN_MAP) \
+		CHECKS=$(BAD)/checks,reset netlist: FAIL RESET FAIL reg_rdata unknown in the read of 0x14)
+	@$(plant) mask-shape --input $(MASK_AFTER) --output $(BAD)/mask_shape.gds
+	$(call expect_failure,masks,$(check_make) check-masks MASK_AFTER=$(BAD)/mask_shape.gds,masks: M1 differs in 1 polygons)
 	@echo "checks-bad: PASS every check failed on its bad input"

@@ -78,6 +78,18 @@ def undriven_output(arguments):
     print(f"planted: {arguments.port} is driven by nothing")
 
 
+def open_pin(arguments):
+    """Takes one pin of one instance off its net, so that the pin floats."""
+    text = pathlib.Path(arguments.input).read_text()
+    start, end = instance_span(text, arguments.instance)
+    statement = text[start:end]
+    changed, count = re.subn(r"\." + re.escape(arguments.pin) + r"\s*\([^()]*\)", f".{arguments.pin}()", statement)
+    if count != 1:
+        raise ValueError(f"no pin {arguments.pin} on {arguments.instance}")
+    pathlib.Path(arguments.output).write_text(text[:start] + changed + text[end:])
+    print(f"planted: {arguments.instance}/{arguments.pin} left open")
+
+
 def slvt(arguments):
     """Turns every RVT cell of the netlist into its SLVT twin."""
     text, count = re.subn(r"_ASAP7_75t_R(\s)", r"_ASAP7_75t_SL\1", pathlib.Path(arguments.input).read_text())
@@ -164,9 +176,26 @@ def spare_incomplete(arguments):
     print(f"planted: {target} turned into fill")
 
 
+def mask_shape(arguments):
+    """Adds a rectangle of M1 (19/0) to the top cell of a GDS, beside its first shape there."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.input)
+    top = layout.top_cell()
+    layer = layout.layer(19, 0)
+    box = top.dbbox()
+    size = 0.1
+    x, y = box.left + 10.0, box.bottom + 10.0
+    top.shapes(layer).insert(db.DBox(x, y, x + size, y + size))
+    layout.write(arguments.output)
+    print(f"planted: an M1 rectangle of {size} um at ({x:.3f}, {y:.3f})")
+
+
 FAULTS = {"chain-link": chain_link, "wrong-group": wrong_group, "undriven-output": undriven_output, "slvt": slvt,
           "hold-names": hold_names, "doubled-cells": doubled_cells,
-          "halved-cells": halved_cells, "spare-untied": spare_untied, "spare-incomplete": spare_incomplete}
+          "halved-cells": halved_cells, "spare-untied": spare_untied, "spare-incomplete": spare_incomplete,
+          "mask-shape": mask_shape, "open-pin": open_pin}
 
 
 def main():
@@ -177,6 +206,8 @@ def main():
     parser.add_argument("--chain-map")
     parser.add_argument("--chain", type=int, default=5)
     parser.add_argument("--port", default="out_tvalid")
+    parser.add_argument("--instance")
+    parser.add_argument("--pin")
     arguments = parser.parse_args()
     pathlib.Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
     try:

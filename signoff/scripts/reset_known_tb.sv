@@ -132,6 +132,7 @@ module reset_known_tb;
     for (int count = 0; count < 200; count++) begin
       @(posedge reg_clk);
       if (reg_ack === 1'b1) begin
+        if ($isunknown(reg_rdata)) fail($sformatf("reg_rdata unknown in the read of 0x%02h", address));
         @(negedge reg_clk);
         reg_req = 1'b0;
         return;

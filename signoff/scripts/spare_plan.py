@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a logic cell to the centre of a full group, um")
     parser.add_argument("--max-percent", type=float, required=True, help="largest spare share of the cell area")
     parser.add_argument("--halo", type=float, nargs=2, required=True, help="macro halo in x and y, um")
+    parser.add_argument("--used", help="spare map whose last column names the change that used each spare, - if none")
     arguments = parser.parse_args()
 
     try:
@@ -99,6 +100,7 @@ def main():
         pins = read_pins(arguments.lef)
         units, rows, components = layout.read_def(arguments.def_file)
         nets = read_connections(arguments.def_file)
+        used = read_used(arguments.used) if arguments.used else set()
     except (OSError, ValueError) as error:
         print(f"spares: FAIL cannot run: {error}")
         return 1
@@ -140,15 +142,21 @@ def main():
         return 1
 
     # functions and counts of each group
-    full = []
+    # A complete group has every function of the plan, and a full one has none of them used as well.
+    complete, full = [], []
     counts = {}
+    unknown = sorted(used - set(placed))
+    if unknown:
+        faults.append(f"used spares not in the layout: {', '.join(unknown[:5])}")
     for number, functions in sorted(groups.items()):
         missing = [f"{function} {len(functions.get(function, []))} of {count}"
                    for function, (master, count, tie) in group_table.items() if len(functions.get(function, [])) != count]
         if missing:
             faults.append(f"group {number}: {', '.join(missing)}")
         else:
-            full.append(number)
+            complete.append(number)
+            if not any(name in used for members in functions.values() for name, master, centre in members):
+                full.append(number)
         for function, members in functions.items():
             counts[function] = counts.get(function, 0) + len(members)
 
@@ -187,6 +195,14 @@ def main():
         for function, members in functions.items():
             tie = group_table.get(function, (None, None, "-"))[2]
             for name, master, centre in members:
+                if name in used:
+                    outputs = [pin_net.get((name, pin)) for pin, direction in pins.get(master, {}).items() if direction == "OUTPUT"]
+                    if not any(outputs):
+                        connected.append(f"{name} is used but drives nothing")
+                    for pin, direction in pins.get(master, {}).items():
+                        if direction == "INPUT" and pin_net.get((name, pin)) is None:
+                            untied.append(f"{name}/{pin} floating")
+                    continue
                 for pin, direction in pins.get(master, {}).items():
                     net = pin_net.get((name, pin))
                     if direction == "INPUT":
@@ -201,13 +217,16 @@ def main():
     # reach
     # A logic cell's distance to a group is taken between its centre and the group's centre, the mean of
     # the group's spare centres. The distance to the farthest spare of that group is given beside it.
-    worst = worst_farthest = worst_second = 0.0
-    worst_cell = None
-    if full:
-        centres_of = {number: [centre for members in groups[number].values() for name, master, centre in members]
-                      for number in full}
+    # The plan is judged over the complete groups, and the reach left for a further change is that to
+    # the full ones.
+    def reach(numbers):
+        worst = worst_farthest = worst_second = 0.0
+        worst_cell = None
+        if not numbers:
+            return worst, worst_cell, worst_second, worst_farthest
         middles = []
-        for number, centres in centres_of.items():
+        for number in numbers:
+            centres = [centre for members in groups[number].values() for name, master, centre in members]
             sums = [x + y for x, y in centres]
             differences = [x - y for x, y in centres]
             middles.append((sum(x for x, y in centres) / len(centres), sum(y for x, y in centres) / len(centres),
@@ -223,25 +242,34 @@ def main():
             worst_farthest = max(worst_farthest, farthest)
             if len(nearest) > 1:
                 worst_second = max(worst_second, nearest[1][0])
+        return worst, worst_cell, worst_second, worst_farthest
+
+    worst, worst_cell, worst_second, worst_farthest = reach(complete)
+    left, left_cell, _, _ = reach(full) if used else (worst, worst_cell, 0.0, 0.0)
     spread = 0.0
-    for number in full:
+    for number in complete:
         centres = [centre for members in groups[number].values() for name, master, centre in members]
         middle = (sum(c[0] for c in centres) / len(centres), sum(c[1] for c in centres) / len(centres))
         spread = max(spread, max(abs(c[0] - middle[0]) + abs(c[1] - middle[1]) for c in centres))
 
     share = 100.0 * spare_area / cell_area if cell_area else 100.0
-    print(f"spares: {len(groups)} groups, {len(full)} full, {sum(counts.values())} cells, "
+    kind = "complete" if used else "full"
+    print(f"spares: {len(groups)} groups, " + (f"{len(complete)} complete, " if used else "") + f"{len(full)} full, {sum(counts.values())} cells, "
           f"{spare_area:.1f} um2 of {cell_area:.1f} um2 of cells ({share:.2f}%, at most {arguments.max_percent:g}%)")
     print("spares: by function " + ", ".join(f"{function} {counts.get(function, 0)}" for function in group_table))
-    print(f"spares: {len(logic)} logic cells, farthest {worst:.2f} um from the centre of a full group"
+    print(f"spares: {len(logic)} logic cells, farthest {worst:.2f} um from the centre of a {kind} group"
           + (f" (cell at {worst_cell[0]:.2f}, {worst_cell[1]:.2f})" if worst_cell else "")
           + f", {worst_second:.2f} um from a second one, {worst_farthest:.2f} um from the farthest spare of the"
           f" nearest; group spread {spread:.2f} um")
+    if used:
+        print(f"spares: {len(used)} used in {len(complete) - len(full)} groups; reach left for a further change {left:.2f} um"
+              + (f" (cell at {left_cell[0]:.2f}, {left_cell[1]:.2f})" if left_cell else "")
+              + f" to the centre of a full group, against {arguments.reach:g} um in the plan")
     print(f"spares: {len(untied)} untied inputs or tie nets, {len(connected)} connected spare pins")
-    if not full:
+    if not complete:
         faults.append("no group holds every function")
     if worst > arguments.reach:
-        faults.append(f"a logic cell lies {worst:.2f} um from the centre of the nearest full group, over {arguments.reach:g} um")
+        faults.append(f"a logic cell lies {worst:.2f} um from the centre of the nearest {kind} group, over {arguments.reach:g} um")
     if share > arguments.max_percent:
         faults.append(f"spares take {share:.2f}% of the cell area, over {arguments.max_percent:g}%")
     for fault in faults[:20]:
@@ -250,6 +278,23 @@ def main():
         print(f"spares: {len(faults) - 20} more faults")
     print(f"spares: {'FAIL' if faults else 'PASS'}")
     return 1 if faults else 0
+
+
+def read_used(path):
+    """Names of the spares that a change used, from the last column of a spare map."""
+    used = set()
+    with open(path) as text:
+        for line in text:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 9:
+                raise ValueError(f"{path}: no column of use in {line.strip()}")
+            if fields[-1] != "-":
+                used.add(fields[0])
+    if not used:
+        raise ValueError(f"{path}: no spare is marked used")
+    return used
 
 
 if __name__ == "__main__":
