@@ -192,6 +192,7 @@ eco-final: $(ECO_BUILD)/final/$(TOP).gds
 eco-views: $(ECO_BUILD)/views/stamp.done
 
 # patched sources, with the cases that the patched generator gives
+# The applied mark holds the sources' hashes, so that synthesis follows a change of the patch.
 $(ECO_SRC)/stamp: $(ECO_PATCH) $(ECO_SOURCES) FORCE
 	$(call stamp,$(TOP))
 
@@ -201,7 +202,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/stamp
 	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
 	@rm -rf $(ECO_SRC)/tests/cases
 	@cd $(ECO_SRC) && python3 -B tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
-	@touch $@
+	@cp $< $@
 
 # synthesis of the patched RTL, with the release script and constraints
 $(ECO_BUILD)/synth/stamp: $(ECO_SRC)/applied $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_DESIGN_JSON) FORCE
@@ -403,7 +404,7 @@ $(METAL_SRC)/applied: $(METAL_SRC)/stamp
 	@cd $(METAL_SRC) && python3 -B tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
 	@mkdir -p $(METAL_BUILD)/faults
 	@for fault in eco/faults/*.patch; do sed 's|build/v1\.1/src/|build/v1.3/src/|g' $$fault > $(METAL_BUILD)/faults/$$(basename $$fault); done
-	@touch $@
+	@cp $< $@
 
 # synthesis of the patched RTL, with the release script and constraints: the reference for equivalence
 $(METAL_BUILD)/synth/stamp: $(METAL_SRC)/applied $(SDC_FILES) $(SYNTH_SCRIPT) $(METAL_DESIGN_JSON) FORCE

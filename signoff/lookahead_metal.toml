@@ -113,6 +113,38 @@ fails = "bench"
 patch = "build/v1.3/faults/limit_not_frozen.patch"
 fails = "bench"
 
+[[fault]]
+patch = "eco/metal_faults/flag_from_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal_faults/flag_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal_faults/flag_on_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal_faults/flag_cleared_by_eos.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal_faults/capability_version.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal_faults/flag_status_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal_faults/flag_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/metal_faults/flag_skid_mark.patch"
+fails = "bench"
+
 [[allow]]
 what = "constant_output"
 names = ["out_tdata[27]", "out_tdata[28]", "out_tdata[29]", "out_tdata[30]", "out_tdata[31]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
