@@ -602,8 +602,10 @@ metal-function: metal-sources
 # the whole sign-off of the newest release's two workloads, the project's own scripts on its layout and
 # its IR views. make signoff-all signs off every release, for a change of a file that an older release
 # reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
-# renews the release's rows of runs/signoff.csv.
+# renews the release's rows of runs/signoff.csv. SIGNOFF_JOBS bounds the cores of each run, since the
+# planted faults each build the bench at once and 17 of them overran 47 GB on 15 cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 SPARE_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
 ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final/$(TOP).v CHECK_DEF=$(ECO_BUILD)/final/$(TOP).def CHECK_DB=$(ECO_BUILD)/final/final.odb \
 	CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS=$(ECO_BUILD)/checks
@@ -626,28 +628,28 @@ signoff-inputs: views eco-views spare-views metal-views
 
 signoff: signoff-inputs
 	@status=0; \
-	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory metal-ir-views || status=1; \
 	exit $$status
 
 signoff-all: signoff-inputs
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory ir-views || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-ir-views || status=1; \
-	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SPARE_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory spare-checks || status=1; \
 	$(MAKE) --no-print-directory spare-ir-views || status=1; \
-	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory metal-ir-views || status=1; \
 	exit $$status

@@ -114,6 +114,41 @@ The spare map has one line for each spare, after two comment lines, with tab-sep
 Every input of a spare is on its group's tie net, ``spare_g``\ *NN*\ ``_high`` or ``spare_g``\ *NN*\ ``_low``, and every output is open.
 A metal-only change that uses spares follows the specification, section "Using a spare", and comes with a new netlist, SPEF, timing models and chain map.
 
+Release 1.3 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the offset-limited flag (STATUS[9], CAPABILITY version 3) to the release 1.2 layout in the signal metal and via layers alone, with 16 of its spare cells (specification, section "Release 1.3 metal change").
+``make metal-views`` writes its views, with the same file names, into ``v1.3/views/files`` in the build folder, beside those of the earlier releases, and ``make metal-ir-views`` adds its IR drop there.
+The outline, pins and their layers, power grid, memories, constraints and clock ports are those of release 1.2, and no cell was added, removed, resized or moved.
+
+The change is made in the masks of M2, M3, M4, V1, V2 and V3 only.
+Every other mask, from the base layers through M1 and M5 to M9 with V4 to V8, is that of release 1.2, which ``make metal-checks`` shows by comparing the two GDS files layer by layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change from release 1.2
+   * - ``lookahead.lef``
+     - none in the outline and pins
+   * - ``lookahead.gds``
+     - M2 to M4 and V1 to V3 in 41 nets; every other layer as in release 1.2
+   * - ``lookahead.v``, ``lookahead_slow.spef``, ``lookahead_fast.spef``
+     - 16 spares connected into the logic, 16 new nets and 25 nets of release 1.2 routed again
+   * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
+     - written again from the release 1.3 layout; the new ``out_tready`` load is one inverter input behind the port buffer, and clk insertion delay and skew are those of release 1.2 (290.2 ps, 73.7 ps)
+   * - ``lookahead_func.sdc`` and the other modes
+     - the same budgets
+   * - ``lookahead_scan_chains.tsv``
+     - chain 15 has three more flops (707): the two group 9 spare flops after ``u_qp_output.skid_offset[7]``, and the group 4 spare flop before ``u_register_port.clear_request``; each one inverts the chain once more
+   * - ``lookahead_spares.tsv``
+     - a last field, ``used by``, gives ``release 1.3`` for each used spare and ``-`` for the others
+   * - ``ir/``
+     - the drop of both workloads on the release 1.3 layout
+
+The used spares are those of groups 4, 6 and 9 whose ``used by`` field is set.
+A further change takes only unused spares, and every logic cell lies within 28.74 um of the centre of a group that has none used (within 19.69 um of a group of the plan, used or not).
+
 Outline
 -------
 

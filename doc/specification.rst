@@ -853,3 +853,42 @@ Timing
 The set path starts at the ``out_tready`` port, with 40% of the period for its input delay, and crosses 131 um to the flag.
 The flag's other paths, the output registers' and the register port's are register to register in ``clk`` or ``reg_clk``.
 A short path at FF is fixed by a group's delay cell, inverters or buffer, or by the layer or path of a changed net, never by a new cell.
+
+Result
+~~~~~~
+
+The figures are from the release 1.3 flow run of run 10, on the release 1.0, 1.1 and 1.2 databases that the same commit rebuilds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Cells (fill, taps and memories aside), cell area, utilization
+     - 54,431, 9,267 um2, 53.40%
+     - the same: no cell added, removed, resized or moved
+   * - Spares used
+     - none of 1,008
+     - 16 in groups 4, 6 and 9
+   * - Nets with new wiring, and their wire
+     - 
+     - 41 (16 new), 115 um on M2, 210 um on M3 and 326 um on M4
+   * - Masks that change
+     - 
+     - M2, M3, M4, V1, V2, V3
+   * - Worst setup and hold of the sign-off modes, SS and FF
+     - +8.6 ps, +8.2 ps
+     - +8.6 ps, +8.2 ps (the new paths +311.7 ps and +18.0 ps at least)
+   * - clk insertion delay and skew, func and shift
+     - 290.2 ps, 73.7 ps
+     - 290.2 ps, 73.7 ps
+   * - Reach of a logic cell to the centre of a full group
+     - 19.69 um
+     - 28.74 um, at (115.18, 2.29) um beside group 4
+   * - Chain 15
+     - 704 flops
+     - 707 flops (chains 689 to 720)
+
+The release repair stage found nothing to fix, so no miss needed a spare's delay cell, inverters or buffer.
+A further change in the strip beside the register port takes its spares from groups 5, 13 or 14, up to 28.74 um away, or from the unused cells of group 4.
