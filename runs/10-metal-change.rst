@@ -150,3 +150,37 @@ The layer M1 item fails on 37 nets, each with new ``VIA12`` vias: the check take
 A metal-only change cannot reach a cell pin but through V1 from M2, and the router keeps each via's M1 enclosure inside the pin, so the M1 mask does not change, which the mask comparison shows flat over the whole GDS.
 The item therefore stands in ``signoff/pending`` with a reason that starts with 'tool:', and the mask comparison stands in for it.
 With that row the sign-off of release 1.3 reads SIGNOFF OPEN at best, and its release bars, which allow nothing open, cannot pass.
+
+Bench, faults and mutants
+-------------------------
+
+The bench of release 1.3 was written from the interface by another author than the RTL change, as a patch on the release 1.1 bench (``tb/README.rst`` in the patched sources, section "Offset-limited flag").
+It checks bit 9 of every STATUS read against the interface's bounds in all twelve runs, and adds five cases to four of them.
+On the working tree of this run, with the patched RTL (``signoff run signoff/lookahead_metal.toml`` with ``--only``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, bench
+     - pass, 12 runs in 6.3 to 6.8 s of simulation
+   * - gatesim, on the patched netlist and the final netlist from random starts and from all ones
+     - pass, 24 of 24
+   * - faults
+     - the 9 of release 1.1 and 8 of the flag all fail the bench (17 of 17)
+   * - mutants, seed 1 and seed 2
+     - 30 of 30 and 19 of 20; 30 of 30 and 16 of 20
+   * - coverage
+     - 99.4% of lines, 97.2% of branches, every line and branch of the flag reached
+
+The survivors are the five of release 1.1 (mutant 90, and 93 to 97 with seed 2), which the patched ``tb/README.rst`` argues no port-level test reaches.
+The first run of the faults check lost two of them to memory: the 17 faults built the bench at once on 15 cores, and the kernel stopped two compilers.
+With the cores of a whole sign-off bounded to 8 (``SIGNOFF_JOBS``) all 17 failed the bench as they must.
+
+Not checked
+-----------
+
+* The flag in scan and test modes, which the interface does not specify.
+* Whether a stray beat (``tuser`` 0) is accepted while an end-of-sequence request is open, which the interface does not say; the set-and-clear race runs with a full window and no drain.
+* The timing figures of the new paths above are single-corner reports without derates; the sign-off slack check, with 5% OCV, judges them.
