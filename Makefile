@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco-views spare-views metal-views
+all: views eco-views spare-views metal-synth metal-views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -618,7 +618,7 @@ METAL_CHECKS = CHECK_NETLIST=$(METAL_BUILD)/final/$(TOP).v CHECK_DEF=$(METAL_BUI
 	CHECKS=$(METAL_BUILD)/checks SPARE_DEF=$(METAL_BUILD)/final/$(TOP).def SPARE_USED=$(METAL_BUILD)/edit/spare_map.tsv \
 	MASK_BEFORE=$(SPARE_BUILD)/final/$(TOP).gds MASK_AFTER=$(METAL_BUILD)/final/$(TOP).gds
 .PHONY: signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
-signoff-inputs: views eco-views spare-views metal-views
+signoff-inputs: views eco-views spare-views metal-synth metal-views
 	@python3 signoff/scripts/bump_sources.py $(BUILD)/pdn/bumps.txt > $(BUILD)/pdn/bumps.toml
 	@cmp -s $(BUILD)/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
 		$(BUILD)/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }
