@@ -59,6 +59,46 @@ lookahead-func,setup_slack_ns,0.005286
 lookahead-func,synth_cells,47488
 lookahead-func,timed_endpoints,114107
 lookahead-func,wire_length_um,620908
+lookahead-metal-func,bench_block_cycles,372
+lookahead-metal-func,bench_cycles,132997
+lookahead-metal-func,bench_lanes,6
+lookahead-metal-func,bench_propagate_cycles,8
+lookahead-metal-func,bench_shift_from_ns,38
+lookahead-metal-func,bench_shift_to_ns,3695
+lookahead-metal-func,block_lane_cycles,2232
+lookahead-metal-func,cell_area_um2,9267.19
+lookahead-metal-func,core_area_um2,46425.5
+lookahead-metal-func,die_area_um2,48320.5
+lookahead-metal-func,excepted_endpoints,4152
+lookahead-metal-func,exceptions,18
+lookahead-metal-func,hold_slack_ns,0.005211
+lookahead-metal-func,max_delays_ns,0.943
+lookahead-metal-func,period_ns,0.943
+lookahead-metal-func,power_mw,74.7194
+lookahead-metal-func,setup_slack_ns,0.005208
+lookahead-metal-func,synth_cells,47900
+lookahead-metal-func,timed_endpoints,114854
+lookahead-metal-func,wire_length_um,627456
+lookahead-metal-shift,bench_block_cycles,372
+lookahead-metal-shift,bench_cycles,132997
+lookahead-metal-shift,bench_lanes,6
+lookahead-metal-shift,bench_propagate_cycles,8
+lookahead-metal-shift,bench_shift_from_ns,38
+lookahead-metal-shift,bench_shift_to_ns,3695
+lookahead-metal-shift,block_lane_cycles,2232
+lookahead-metal-shift,cell_area_um2,9267.19
+lookahead-metal-shift,core_area_um2,46425.5
+lookahead-metal-shift,die_area_um2,48320.5
+lookahead-metal-shift,excepted_endpoints,4152
+lookahead-metal-shift,exceptions,18
+lookahead-metal-shift,hold_slack_ns,0.005211
+lookahead-metal-shift,max_delays_ns,0.943
+lookahead-metal-shift,period_ns,0.943
+lookahead-metal-shift,power_mw,12.3157
+lookahead-metal-shift,setup_slack_ns,0.005208
+lookahead-metal-shift,synth_cells,47900
+lookahead-metal-shift,timed_endpoints,114854
+lookahead-metal-shift,wire_length_um,627456
 lookahead-shift,bench_block_cycles,372
 lookahead-shift,bench_cycles,132997
 lookahead-shift,bench_lanes,6
