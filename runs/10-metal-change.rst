@@ -184,3 +184,57 @@ Not checked
 * The flag in scan and test modes, which the interface does not specify.
 * Whether a stray beat (``tuser`` 0) is accepted while an end-of-sequence request is open, which the interface does not say; the set-and-clear race runs with a full window and no drain.
 * The timing figures of the new paths above are single-corner reports without derates; the sign-off slack check, with 5% OCV, judges them.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of 04dc81b beside the lock, with ``build/`` empty, in 80 minutes.
+It rebuilt releases 1.0 to 1.3 with the same routed DEFs as before (MD5 1e49bf93, d599dd28, a3441971 for 1.0 to 1.2, and 6cf004ec for 1.3, equal to the working build of this run), and the sign-off of both workloads gave:
+
+.. code-block:: text
+
+   OPEN  frozen       17 of 18 items passed
+           fail layer/M1: 37 changes: _08280_ (VIA12 new at 111.375 8.415), ... [open: tool: ...]
+           note: clock_tree: frozen.except allows 3 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        96 of 96 items passed
+   PASS  faults       17 of 17 items passed
+   PASS  goals        8 of 8 items passed
+   figures: ... setup_slack_ns=0.005208 hold_slack_ns=0.005211 ... power_mw=74.719 ...
+   SIGNOFF OPEN lookahead-metal-func (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF OPEN lookahead-metal-shift (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, record
+   checks: PASS
+   spares: PASS
+   masks: PASS 43 layers, 6 differ, 0 that must not
+   floorplan check: 0 misses
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 09)
+     - Release 1.3
+   * - Cells added, removed, resized, moved; nets rerouted
+     - 1,008, 0, 0, 0; 576 (against release 1.1)
+     - 0, 0, 0, 0; 41
+   * - Sign-off setup and hold, four modes, SS and FF
+     - +5.2 ps, +5.0 ps
+     - +5.2 ps, +5.2 ps
+   * - clk insertion delay and skew, func and shift
+     - 290.2 ps, 73.7 ps
+     - 290.2 ps, 73.7 ps
+   * - IR drop, functional workload (VDD, VSS) at its power
+     - 1.68%, 2.07% at 74.7 mW
+     - 1.68%, 2.07% at 74.7 mW
+   * - IR drop, shift workload
+     - 0.36%, 0.50% at 12.3 mW
+     - 0.36%, 0.50% at 12.3 mW
+   * - Wire length (sign-off)
+     - 627,062 um
+     - 627,456 um
+   * - Chains
+     - 689 to 720 flops, chain 15 704
+     - 689 to 720 flops, chain 15 707
+
+``runs/signoff.csv`` holds both rows from that run.
+Release 1.3 is not signed off: the frozen M1 item is open for the reason above, and the release bars allow nothing open.
