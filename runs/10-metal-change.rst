@@ -139,6 +139,7 @@ Checks of the layout
    floorplan check: 0 misses
 
 The reset check now also requires known read data in its reads of CAPABILITY and STATUS after reset, so that the flag is seen to be known, and ``make checks-bad`` shows it failing on a netlist whose flag flop has an open D pin (``reg_rdata unknown in the read of 0x14``).
+With that condition the reset check also passed on the RTL and netlists of releases 1.0, 1.1 and 1.2 in this run's build.
 It also shows the spare check failing on the release 1.3 layout with a floating spare flop clock, and the mask comparison failing on a GDS with one added M1 rectangle.
 
 Frozen layers and the sign-off
