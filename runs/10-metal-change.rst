@@ -239,3 +239,17 @@ It rebuilt releases 1.0 to 1.3 with the same routed DEFs as before (MD5 1e49bf93
 
 ``runs/signoff.csv`` holds both rows from that run.
 Release 1.3 is not signed off: the frozen M1 item is open for the reason above, and the release bars allow nothing open.
+
+Release run
+-----------
+
+At 310b3b0, beside the lock and on the same layout (the same routed DEF), ``signoff run signoff/lookahead_metal.toml --release -j 8`` took 35 minutes:
+
+.. code-block:: text
+
+   FAIL  frozen       17 of 18 items passed, 101 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL lookahead-metal-func (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, levels
+
+Every other check passed, the lock and the record included, and the pending row is not taken at a release, as the release bars state.
+The release run of lookahead-metal-shift was not made, since its frozen check is the same.
