@@ -130,6 +130,23 @@ check-bist: $(VT_MODELS)
 		--models $(NETLIST_MODELS) --bench $(CHECK_SCRIPTS)/memory_bist_tb.sv --simulator "$(SIM_RUN)" \
 		--options="$(SIM_NETLIST_OPTIONS)" --work $(CHECKS)/bist
 
+# V1 vias of a metal-only change against its start: each new or removed VIA12 on a cell pin of its net with
+# its M1 enclosure inside the pin, on a net that the change rerouted; M1 wires unchanged; every pin of the pin
+# map on its net and accounted for. Writes the change's frozen exceptions, which must equal the committed ones.
+VIA_START ?= $(BUILD)/v1.2/final/$(TOP).def
+VIA_FINAL ?= $(BUILD)/v1.3/final/$(TOP).def
+VIA_PINS ?= eco/offset_limited_spares.tsv
+VIA_CHANGED ?= $(BUILD)/v1.3/edit/changed_nets.txt
+VIA_FROZEN := signoff/metal_frozen.toml
+
+.PHONY: check-vias
+check-vias:
+	@mkdir -p $(CHECKS)/vias
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/metal_vias.py --start $(VIA_START) --final $(VIA_FINAL) --pins $(VIA_PINS) \
+		--changed $(VIA_CHANGED) --lef $(LAYOUT_LEFS) --toml $(CHECKS)/vias/metal_frozen.toml --report $(CHECKS)/vias/vias.txt
+	@cmp -s $(CHECKS)/vias/metal_frozen.toml $(VIA_FROZEN) || { echo "vias: FAIL $(VIA_FROZEN) does not match the change; \
+		regenerate it with make metal-frozen"; exit 1; }
+
 # bad inputs
 # Each check runs on a copy of its input with a fault planted, and must fail with the message given.
 # A check that passes there, or fails for another reason, fails this target.
@@ -190,4 +207,6 @@ checks-bad: $(VT_MODELS)
 		CHECKS=$(BAD)/checks,reset netlist: FAIL RESET FAIL reg_rdata unknown in the read of 0x14)
 	@$(plant) mask-shape --input $(MASK_AFTER) --output $(BAD)/mask_shape.gds
 	$(call expect_failure,masks,$(check_make) check-masks MASK_AFTER=$(BAD)/mask_shape.gds,masks: M1 differs in 1 polygons)
+	@$(plant) via-shift --input $(VIA_FINAL) --net offset_limited_flag_d --output $(BAD)/via_shift.def
+	$(call expect_failure,vias,$(check_make) check-vias VIA_FINAL=$(BAD)/via_shift.def,vias: offset_limited_flag_d: new V1 via at .* has M1 outside spare_g04_oai22_0/Y)
 	@echo "checks-bad: PASS every check failed on its bad input"

@@ -192,10 +192,26 @@ def mask_shape(arguments):
     print(f"planted: an M1 rectangle of {size} um at ({x:.3f}, {y:.3f})")
 
 
+def via_shift(arguments):
+    """Moves the first V1 via of a net 5 nm to the right in a copy of a DEF."""
+    text = pathlib.Path(arguments.input).read_text()
+    start = re.search(r"^\s*- " + re.escape(arguments.net) + r" ", text, re.M)
+    if not start:
+        raise ValueError(f"net {arguments.net} not in the DEF")
+    end = text.index(";", start.end())
+    match = re.compile(r"NEW M1 \( (\d+) (\d+) \) VIA12").search(text, start.end(), end)
+    if not match:
+        raise ValueError(f"net {arguments.net} has no V1 via")
+    x = int(match.group(1)) + 5
+    text = text[:match.start(1)] + str(x) + text[match.end(1):]
+    pathlib.Path(arguments.output).write_text(text)
+    print(f"planted: the V1 via of {arguments.net} at ({match.group(1)}, {match.group(2)}) moved to x = {x}")
+
+
 FAULTS = {"chain-link": chain_link, "wrong-group": wrong_group, "undriven-output": undriven_output, "slvt": slvt,
           "hold-names": hold_names, "doubled-cells": doubled_cells,
           "halved-cells": halved_cells, "spare-untied": spare_untied, "spare-incomplete": spare_incomplete,
-          "mask-shape": mask_shape, "open-pin": open_pin}
+          "mask-shape": mask_shape, "open-pin": open_pin, "via-shift": via_shift}
 
 
 def main():
@@ -208,6 +224,7 @@ def main():
     parser.add_argument("--port", default="out_tvalid")
     parser.add_argument("--instance")
     parser.add_argument("--pin")
+    parser.add_argument("--net")
     arguments = parser.parse_args()
     pathlib.Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
     try:
