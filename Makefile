@@ -625,6 +625,7 @@ signoff-inputs: views eco-views spare-views metal-synth metal-views
 	@python3 signoff/scripts/frozen_except.py $(ECO_BUILD)/patch/reports/frozen_changes.txt > $(ECO_BUILD)/patch/eco_frozen.toml
 	@cmp -s $(ECO_BUILD)/patch/eco_frozen.toml signoff/eco_frozen.toml || { echo "signoff/eco_frozen.toml does not match \
 		the changes of $(ECO_BUILD)/patch; regenerate it with signoff/scripts/frozen_except.py"; exit 1; }
+	@$(MAKE) --no-print-directory check-vias $(METAL_CHECKS)
 
 signoff: signoff-inputs
 	@status=0; \
@@ -676,16 +677,27 @@ spare-checks:
 	exit $$status
 
 # the project's own scripts on the layout of release 1.3: the release 1.2 checks with the new chain map,
-# the spares with the used ones counted, the masks against release 1.2, and the floorplan and scan check
+# the spares with the used ones counted, the masks and V1 vias against release 1.2, and the floorplan and
+# scan check
 metal-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory checks $(METAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-spares $(METAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-masks $(METAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-vias $(METAL_CHECKS) || status=1; \
 	env INPUT_DB=$(METAL_BUILD)/final/final.odb FLOORPLAN_REPORT=$(BUILD)/floorplan/floorplan.txt STAGE_DIR=$(METAL_BUILD)/edit ROUTED=1 \
 		$(PNR_RUN) flow/check_floorplan.tcl > $(METAL_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
 	grep -E '^(met |MISS)|^floorplan check' $(METAL_BUILD)/final/check_floorplan.log; \
 	exit $$status
+
+# writes the frozen exceptions of release 1.3 from its layout (signoff/scripts/metal_vias.py); check-vias
+# compares them with the committed file
+.PHONY: metal-frozen
+metal-frozen: metal-views
+	@mkdir -p $(METAL_BUILD)/checks/vias
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/metal_vias.py --start $(VIA_START) --final $(VIA_FINAL) --pins $(VIA_PINS) \
+		--changed $(VIA_CHANGED) --lef $(LAYOUT_LEFS) --toml signoff/metal_frozen.toml \
+		--report $(METAL_BUILD)/checks/vias/vias.txt
 
 metal-ir-views:
 	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-metal-func IR_RUN_SHIFT=build/signoff/$(TOP)-metal-shift \

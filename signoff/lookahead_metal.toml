@@ -1,4 +1,4 @@
-include = ["signoff/lookahead.limits.toml", "signoff/bumps.toml", "signoff/power_$workload.toml"]
+include = ["signoff/lookahead.limits.toml", "signoff/bumps.toml", "signoff/power_$workload.toml", "signoff/metal_frozen.toml"]
 name = "lookahead-metal-$workload"
 design = "eco/metal_design.json"
 patience = 3
@@ -14,13 +14,13 @@ def = "$final/lookahead.def"
 gds = "$final/lookahead.gds"
 
 # release 1.2 as the start of the change: every cell and the fill in place, and every mask but those of
-# M2 to M4 and V1 to V3, which the change's nets may use (specification, "Release 1.3 metal change")
+# M2 to M4 and V1 to V3, which the change's nets may use (specification, "Release 1.3 metal change");
+# the exceptions are generated into signoff/metal_frozen.toml by signoff/scripts/metal_vias.py
 [frozen]
 start = "build/v1.2/final/lookahead.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-except = ["spare_g04_flop_0", "spare_g09_flop_0", "spare_g09_flop_1"]
-reason = "the three spare flops that hold the new registers of release 1.3 are new sinks of the clock tree: the flag on a leaf of scan group 3, the two output pipeline registers on the skid and output register gates"
+reason = "the three spare flops that hold the new registers of release 1.3 are new sinks of the clock tree: the flag on a leaf of scan group 3, the two output pipeline registers on the skid and output register gates. The listed nets are the change's nets that gain or lose a V1 via on a cell pin: each reaches a spare's pin, or a pin of the release 1.2 netlist that the change rewires, through a new V1 via whose M1 enclosure lies inside the pin, or leaves a pin whose via is removed, or, rerouted whole, has the via of a pin that it already had moved within that pin; no net has M1 wire, and the M1 mask, with those of M5 to M9 and V4 to V8, is unchanged (make check-vias and make check-masks, which make signoff runs)"
 
 # targets of the change: no cell added, removed, resized or moved, and the rerouted nets from the change plan (runs/10)
 [[goal]]
