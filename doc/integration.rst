@@ -122,7 +122,8 @@ Release 1.3 adds the offset-limited flag (STATUS[9], CAPABILITY version 3) to th
 The outline, pins and their layers, power grid, memories, constraints and clock ports are those of release 1.2, and no cell was added, removed, resized or moved.
 
 The change is made in the masks of M2, M3, M4, V1, V2 and V3 only.
-Every other mask, from the base layers through M1 and M5 to M9 with V4 to V8, is that of release 1.2, which ``make metal-checks`` shows by comparing the two GDS files layer by layer.
+Every other mask, from the base layers through M1 and M5 to M9 with V4 to V8, is that of release 1.2, which ``make metal-checks`` shows by comparing the two GDS files layer by layer (``make check-masks``).
+Each V1 via that the change adds or removes lies on a cell pin with its M1 enclosure inside the pin's M1 (``make check-vias``), so the M1 mask is unchanged although 37 nets gain or lose such a via; the change's sign-off lists those nets as exceptions of its frozen M1 item.
 
 .. list-table::
    :header-rows: 1

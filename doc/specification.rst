@@ -845,6 +845,13 @@ The two long nets run on M4 behind a group buffer, for about 36 ps of wire on th
 The plan's rule for a long net through a spare buffer (section "Groups", M6 or M7) is set aside for them, because keeping M5 to M7 saves three metal and three via masks.
 Each new via to a cell pin is kept inside the pin, so that the M1 mask does not change.
 The masks of M2, M3, M4, V1, V2 and V3 change, and M1, M5 to M9 and V4 to V8 stay as they are.
+
+A V1 via has an enclosure on M1, so each V1 via that the change adds or removes is a change of the layout's M1 geometry, although it lies inside a cell pin's own M1.
+Of the 41 changed nets, 37 gain or lose such a via: 83 vias are new and 73 removed, each on a pin of its net (a spare's pin, a pin of the release 1.2 netlist that the change rewires, or a pin of a net routed again whole, whose via moved within the pin).
+The other four keep their vias where they were: three take over the via of a tie net on the spare pin that they now reach, and one reaches a flop's scan input on the pin's own M2.
+``make check-vias`` (``signoff/scripts/metal_vias.py``) compares every V1 via of the two layouts by place, holds each new or removed one to a pin of its net with its M1 enclosure inside the pin's M1, finds no M1 wire changed, and accounts for every pin of the pin map.
+It writes the 37 nets and the three used flops as the frozen exceptions of the change's sign-off (``signoff/metal_frozen.toml``, ``make metal-frozen``), so that the sign-off's frozen check of M1 passes with those nets listed and no other.
+``make check-masks`` shows the M1 mask, and every mask but those of M2 to M4 and V1 to V3, unchanged by comparing the GDS of both releases layer by layer.
 Every other net keeps its wiring: the changed nets are routed in a copy of the layout in which all other nets are special nets, which the router only avoids, and their routes are put back into the layout.
 
 Timing

@@ -149,8 +149,9 @@ The sign-off keeps ports, pins, pin order, outline, base layers, the clock tree 
 All but one of these items pass, and ``nets_rerouted`` is 41 against its bound of 41.
 The layer M1 item fails on 37 nets, each with new ``VIA12`` vias: the check takes a via between M1 and M2 as a change of both layers.
 A metal-only change cannot reach a cell pin but through V1 from M2, and the router keeps each via's M1 enclosure inside the pin, so the M1 mask does not change, which the mask comparison shows flat over the whole GDS.
-The item therefore stands in ``signoff/pending`` with a reason that starts with 'tool:', and the mask comparison stands in for it.
-With that row the sign-off of release 1.3 reads SIGNOFF OPEN at best, and its release bars, which allow nothing open, cannot pass.
+In this run the item stood in ``signoff/pending`` with a reason that started with 'tool:', so the sign-off of release 1.3 read SIGNOFF OPEN at best, and its release bars, which allow nothing open, could not pass.
+That reason did not hold: the check reports what the layout has, a new via enclosure on M1 for each such net, and its ``except`` list states a meant difference.
+Run 11 lists those 37 nets as exceptions of the change, with ``make check-vias`` holding each new or removed V1 via inside a pin of its net, and removes the row; ``make check-masks`` shows the M1 mask unchanged.
 
 Bench, faults and mutants
 -------------------------
@@ -237,8 +238,8 @@ It rebuilt releases 1.0 to 1.3 with the same routed DEFs as before (MD5 1e49bf93
      - 689 to 720 flops, chain 15 704
      - 689 to 720 flops, chain 15 707
 
-``runs/signoff.csv`` holds both rows from that run.
-Release 1.3 is not signed off: the frozen M1 item is open for the reason above, and the release bars allow nothing open.
+``runs/signoff.csv`` held both rows from that run until run 11 renewed them.
+Release 1.3 was not signed off in this run: the frozen M1 item was open, and the release bars allow nothing open (run 11 takes it up).
 
 Release run
 -----------
