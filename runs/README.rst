@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and 28 ps setup uncertainty, in the merged flow mode that times the functional, capture and shift paths together.
-Runs 01 to 03 stop at placement and give the placement stage's figures; runs 04 to 10 give the sign-off's figures on the extracted layout, worst over the four modes and both corners.
+Runs 01 to 03 stop at placement and give the placement stage's figures; runs 04 to 11 give the sign-off's figures on the extracted layout, worst over the four modes and both corners.
 Memory timing rests on typical-only Liberty derated by 10%, so every figure that includes a memory arc is an estimate.
 
 .. list-table::
@@ -112,6 +112,16 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
    * - `10 <10-metal-change.rst>`_
      - 04dc81b
      - release 1.3: a metal-only change with spares in the 1.2 database, whole sign-off of both variants from a clean checkout
+     - 47,912
+     - +5.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,267
+   * - `11 <11-metal-signoff.rst>`_
+     - 7b9d2d6
+     - release 1.3: the V1 vias of the change as listed frozen exceptions, whole sign-off of both variants from a clean checkout, release runs
      - 47,912
      - +5.2
      - 0
