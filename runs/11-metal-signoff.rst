@@ -101,7 +101,25 @@ The masks of M2, M3, M4, V1, V2 and V3 differ from release 1.2, and no other.
 Release runs
 ------------
 
-The release runs are made beside the lock at the commit that adds this record, on the layout above (the same routed DEFs), one after the other.
+At 02becec, the commit that adds this record, beside the lock and on the layout above (the same build, the same routed DEFs), one after the other:
+
+.. code-block:: text
+
+   $ signoff run signoff/lookahead_metal.toml --release -j 8                        (38 min)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       18 of 18 items passed, 188 s
+           note: clock_tree: frozen.except allows 3 changes
+           note: layer/M1: frozen.except allows 37 changes
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lookahead-metal-func: 31 passed; not applicable: antenna, rebuilt, levels
+
+   $ signoff run signoff/lookahead_metal.toml -D workload=shift --release -j 8     (34 min)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       18 of 18 items passed, 96 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lookahead-metal-shift: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release 1.3 is therefore signed off for both workloads at 02becec, with nothing pending.
 
 Not done here
 -------------
