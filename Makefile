@@ -38,7 +38,7 @@ endef
 # when that text changes, so a stage runs again on new contents and not on new dates.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)$(if $(STAMP_EXTRA), $(STAMP_EXTRA))'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -61,7 +61,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/stamp
 # floorplan, grid and placement, each from the database of the step before
 layout = env STAGE_DIR=$(BUILD)/$(1) DESIGN_TOP=$(TOP) SDC_FILE=$(FLOW_SDC) $(2) $(PNR_RUN) flow/$(1).tcl
 
-$(BUILD)/floorplan/stamp: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETUP) $(SDC_FILES) FORCE
+$(BUILD)/floorplan/stamp: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETUP) $(SDC_FILES) $(OUTLINE_DEF) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/stamp
@@ -115,15 +115,16 @@ $(BUILD)/route/route.odb: $(BUILD)/route/stamp
 MODES := func bist capture shift
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
+REPAIR_INPUT ?= $(BUILD)/route/route.odb
 
-$(BUILD)/eco/stamp: $(BUILD)/route/route.odb flow/eco.tcl flow/final_timing.tcl flow/clock_report.tcl $(SETUP) $(SDC_FILES) \
+$(BUILD)/eco/stamp: $(REPAIR_INPUT) flow/eco.tcl flow/final_timing.tcl flow/clock_report.tcl $(SETUP) $(SDC_FILES) \
 		$(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
 	$(call stamp,$(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
 $(BUILD)/eco/eco.odb: private override THREADS = 4
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/stamp
 	@rm -rf $(BUILD)/eco/reports $(BUILD)/eco/*.log $(BUILD)/eco/repair_*
-	$(call logged,$(call layout,eco,INPUT_DB=$(BUILD)/route/route.odb CORNERS="slow fast" \
+	$(call logged,$(call layout,eco,INPUT_DB=$(REPAIR_INPUT) CORNERS="slow fast" \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)),$(BUILD)/eco/eco.log)
 	@if grep -E '$(STEP_LOG_FAULTS)' $(BUILD)/eco/*.log; then echo "$(BUILD)/eco: a constraint names nothing or fails"; exit 1; fi
 	@cat $(BUILD)/eco/reports/eco.txt
@@ -136,7 +137,7 @@ final_timing = env INPUT_DB=$(BUILD)/final/final.odb SPEF=$(BUILD)/final/$(TOP).
 	CORNERS=$(2) REPORT=$(BUILD)/final/reports/timing_$(1)_$(2).txt STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final_timing.tcl
 
 $(BUILD)/final/stamp: $(BUILD)/eco/eco.odb flow/final.tcl flow/final_timing.tcl flow/clock_report.tcl flow/merge_gds.py \
-		flow/layout_image.py $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+		flow/layout_image.py $(SETUP) $(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) $(IMAGE_INPUTS) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp
@@ -144,7 +145,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp
 	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call logged,$(call final_timing,$(mode),$(corner)),$(BUILD)/final/timing_$(mode)_$(corner).log)$(newline)))
 	$(foreach mode,func shift,$(call logged,$(call clock_report,$(BUILD)/final/final.odb,$(mode),$(BUILD)/final/reports/clock_$(mode).txt,SPEF=$(BUILD)/final/$(TOP).spef),$(BUILD)/final/clock_$(mode).log)$(newline))
 	$(call logged,klayout -zz -r flow/layout_image.py -rd design=$(abspath $(BUILD)/final/$(TOP).def) \
-		-rd lefs="$(KIT_LEFS)" -rd out=$(abspath $(BUILD)/final/layout.png),$(BUILD)/final/layout_image.log)
+		-rd lefs="$(KIT_LEFS)"$(if $(IMAGE_OPTIONS), $(IMAGE_OPTIONS)) -rd out=$(abspath $(BUILD)/final/layout.png),$(BUILD)/final/layout_image.log)
 	$(call logged,klayout -zz -r flow/merge_gds.py -rd design=$(abspath $(BUILD)/final/$(TOP).def) \
 		-rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
 		-rd top=$(TOP) -rd empty='fakeram.*' -rd out=$(abspath $@),$(BUILD)/final/merge_gds.log)
@@ -156,7 +157,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp
 VIEWS_DIR := $(BUILD)/views
 
 $(VIEWS_DIR)/stamp: $(BUILD)/final/$(TOP).gds $(BUILD)/place/scan_chains.tsv flow/views.tcl flow/views_sdc.tcl $(SETUP) \
-		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
+		$(SDC_FILES) $(foreach mode,$(MODES),constraints/$(mode).sdc) $(VIEWS_SPARE_MAP) FORCE
 	$(call stamp,$(TOOL_VERSIONS))
 
 $(VIEWS_DIR)/stamp.done: $(VIEWS_DIR)/stamp
@@ -168,6 +169,7 @@ $(VIEWS_DIR)/stamp.done: $(VIEWS_DIR)/stamp
 		$(PNR_RUN) flow/views_sdc.tcl,$(VIEWS_DIR)/sdc_$(mode).log)$(newline))
 	@cp $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).gds $(VIEWS_DIR)/files/
 	@cp $(BUILD)/place/scan_chains.tsv $(VIEWS_DIR)/files/$(TOP)_scan_chains.tsv
+	$(if $(VIEWS_SPARE_MAP),@cp $(VIEWS_SPARE_MAP) $(VIEWS_DIR)/files/$(TOP)_spares.tsv)
 	@ls $(VIEWS_DIR)/files
 	@touch $@
 
@@ -528,6 +530,67 @@ $(METAL_VIEWS)/stamp.done: $(METAL_VIEWS)/stamp
 	@cp $(METAL_BUILD)/edit/spare_map.tsv $(METAL_VIEWS)/files/$(TOP)_spares.tsv
 	@ls $(METAL_VIEWS)/files
 	@touch $@
+
+# release 2.0: the 1.2 GHz grade of the release 1.3 function, a new layout from synthesis
+# Its sources are those of release 1.3 with eco/speed_grade.patch on top, and its cases come from the
+# patched generator. The release 1.0 stages build it in a folder of its own, with the grade's period
+# (FUNC_PERIOD, which the constraints read), its flow constraints, the outline and pins of the release 1.3
+# final DEF, and spare groups by the release 1.2 stage between routing and the repair stage.
+GRADE_BUILD := $(BUILD)/v2.0
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_PATCH := eco/speed_grade.patch
+GRADE_DESIGN_JSON := eco/grade_design.json
+GRADE_PERIOD := 833
+GRADE_SDC := constraints/grade_flow.sdc
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
+	FUNC_PERIOD=$(GRADE_PERIOD) STAMP_EXTRA="grade $(GRADE_PERIOD)" OUTLINE_DEF=$(METAL_BUILD)/final/$(TOP).def \
+	REPAIR_INPUT=$(GRADE_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(GRADE_BUILD)/spares/spare_map.tsv \
+	IMAGE_INPUTS=$(GRADE_BUILD)/final/spare_cells.txt \
+	IMAGE_OPTIONS='-rd added=$(abspath $(GRADE_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
+
+.PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-route grade-spares grade-repair grade-final grade-views
+grade-sources: $(GRADE_SRC)/applied
+
+$(GRADE_SRC)/stamp: $(ECO_PATCH) $(METAL_PATCH) $(wildcard $(GRADE_PATCH)) $(ECO_SOURCES) \
+		$(wildcard eco/faults/*.patch eco/metal_faults/*.patch) FORCE
+	$(call stamp,$(TOP))
+
+$(GRADE_SRC)/applied: $(GRADE_SRC)/stamp
+	@rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/model $(GRADE_SRC)/tests $(GRADE_BUILD)/faults
+	@cp -r rtl tb model tests $(GRADE_SRC)/
+	@patch -s -p1 -d $(GRADE_SRC) < $(ECO_PATCH)
+	@patch -s -p1 -d $(GRADE_SRC) < $(METAL_PATCH)
+	$(if $(wildcard $(GRADE_PATCH)),@patch -s -p1 -d $(GRADE_SRC) < $(GRADE_PATCH))
+	@rm -rf $(GRADE_SRC)/tests/cases
+	@cd $(GRADE_SRC) && python3 -B tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
+	@mkdir -p $(GRADE_BUILD)/faults
+	@for fault in eco/faults/*.patch; do sed 's|build/v1\.1/src/|build/v2.0/src/|g' $$fault > $(GRADE_BUILD)/faults/$$(basename $$fault); done
+	@for fault in eco/metal_faults/*.patch; do sed 's|build/v1\.3/src/|build/v2.0/src/|g' $$fault > $(GRADE_BUILD)/faults/$$(basename $$fault); done
+	@cp $< $@
+
+grade-synth grade-floorplan grade-place grade-cts grade-route grade-spares grade-repair grade-final grade-views: \
+		grade-%: $(GRADE_SRC)/applied $(METAL_BUILD)/final/$(TOP).gds
+	@$(GRADE_MAKE) $(patsubst spares,$(GRADE_BUILD)/spares/spares.odb,$(patsubst repair,eco,$*))
+
+# spare groups in a routed layout, by the release 1.2 stage and group table, for the grade
+$(BUILD)/spares/stamp: $(BUILD)/route/route.odb $(BUILD)/place/scan_chains.tsv flow/spares.tcl flow/spare_group.tsv \
+		$(SETUP) $(SDC_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(SPARE_PITCH))
+
+$(BUILD)/spares/spares.odb: private override THREADS = 4
+$(BUILD)/spares/spares.odb: $(BUILD)/spares/stamp
+	@rm -rf $(BUILD)/spares/reports
+	$(call logged,env STAGE_DIR=$(BUILD)/spares DESIGN_TOP=$(TOP) SDC_FILE=$(FLOW_SDC) INPUT_DB=$(BUILD)/route/route.odb \
+		CHAIN_MAP=$(BUILD)/place/scan_chains.tsv SPARE_GROUP=flow/spare_group.tsv SPARE_PITCH=$(SPARE_PITCH) CORNERS="slow fast" \
+		$(PNR_RUN) flow/spares.tcl,$(BUILD)/spares/spares.log)
+	@grep -E '^(groups|placed|routed|cells|router)' $(BUILD)/spares/reports/spares.txt
+
+$(BUILD)/spares/spare_map.tsv: $(BUILD)/spares/spares.odb ;
+
+$(BUILD)/final/spare_cells.txt: $(BUILD)/spares/spare_map.tsv
+	@mkdir -p $(@D)
+	@awk -F'\t' '!/^#/ {print $$1}' $< > $@
+
 
 # IR drop of both workloads from the sign-off's own output, for the hand-off views
 # The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders

@@ -1,8 +1,15 @@
 # clk
+# The functional period is 943 ps (1.06 GHz), or FUNC_PERIOD in ps where the environment gives it (833 for
+# the 1.2 GHz grade). Scan shift runs at 400 MHz in either.
+if {[info exists ::env(FUNC_PERIOD)]} {
+    set func_period $::env(FUNC_PERIOD)
+} else {
+    set func_period 943
+}
 if {$mode eq "shift"} {
     set clk_period 2500
 } else {
-    set clk_period 943
+    set clk_period $func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -48,13 +55,13 @@ if {$mode eq "shift"} {
 }
 # The configuration snapshot and the register handshakes cross between clk and reg_clk through
 # synchronizers, so each direction is held to one clk period whatever the tree latencies.
-set_max_delay 943 -ignore_clock_latency -from $clk_domain -to [get_clocks reg_clk]
+set_max_delay $func_period -ignore_clock_latency -from $clk_domain -to [get_clocks reg_clk]
 set_false_path -hold -from $clk_domain -to [get_clocks reg_clk] ;# no hold check across a synchronizer
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to $clk_domain
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks reg_clk] -to $clk_domain
 set_false_path -hold -from [get_clocks reg_clk] -to $clk_domain ;# no hold check across a synchronizer
 
 # The BIST start and BIST done cross between clk and tck through two-flop synchronizers, with the same bound.
-set_max_delay 943 -ignore_clock_latency -from $clk_domain -to [get_clocks tck]
+set_max_delay $func_period -ignore_clock_latency -from $clk_domain -to [get_clocks tck]
 set_false_path -hold -from $clk_domain -to [get_clocks tck] ;# no hold check across a synchronizer
-set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to $clk_domain
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks tck] -to $clk_domain
 set_false_path -hold -from [get_clocks tck] -to $clk_domain ;# no hold check across a synchronizer

@@ -61,7 +61,7 @@ set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 # synchronizers (the TAP's reset acts at once), so their paths into registers are held to one clk period
 # and have no hold check. The flow times them the same way.
 if {$mode in {func bist flow}} {
-    set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n trst_n}] -to [all_registers]
+    set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n trst_n}] -to [all_registers]
     set_false_path -hold -from [get_ports {rst_n trst_n}] -to [all_registers] ;# asynchronous, no hold check
     if {$mode eq "flow"} {
         # The flow gives both resets a zero delay, so that the reset gating of the stream handshakes

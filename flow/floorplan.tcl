@@ -109,10 +109,55 @@ for {set rows [expr {int(ceil(($macro_height + $halo_y + 5.0) / $grid))}]} {$row
         set best [list $worst $core_height]
     }
 }
-if {$best eq ""} {
+if {$best ne ""} {
+    set core_height [lindex $best 1]
+} elseif {![info exists ::env(OUTLINE_DEF)]} {
     error "floorplan: no core height on the grid gives a die aspect within 1.0 to 1.3"
 }
-set core_height [lindex $best 1]
+
+# outline of an earlier release
+# Where OUTLINE_DEF names a DEF, its die is taken as it stands, with the same one-step margin, so that the
+# layout takes the same place in the chip whatever its netlist (the 1.2 GHz grade); the pins follow below.
+proc def_pins {path} {
+    set in [open $path]
+    set pins {}
+    set die {}
+    set in_pins 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x1 y1 x2 y2]} {
+            set die [list $x1 $y1 $x2 $y2]
+        } elseif {[string match "PINS *" $line]} {
+            set in_pins 1
+        } elseif {[string match "END PINS*" $line]} {
+            break
+        } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+            set pin [list name $name shapes {}]
+        } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            dict lappend pin shapes [list $layer $x1 $y1 $x2 $y2]
+        } elseif {$in_pins && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+            if {$orient ne "N"} {
+                error "floorplan: pin [dict get $pin name] of $path has orientation $orient"
+            }
+            dict set pin status $status
+            dict set pin at [list $x $y]
+            lappend pins $pin
+        }
+    }
+    close $in
+    if {$die eq ""} {
+        error "floorplan: $path has no DIEAREA"
+    }
+    return [list $die $pins]
+}
+if {[info exists ::env(OUTLINE_DEF)]} {
+    lassign [def_pins $::env(OUTLINE_DEF)] outline_die outline_pins
+    lassign $outline_die die_x1 die_y1 die_x2 die_y2
+    if {$die_x1 != 0 || $die_y1 != 0} {
+        error "floorplan: the die of $::env(OUTLINE_DEF) does not start at the origin"
+    }
+    set core_height [expr {$die_y2 / double($dbu) - 2 * $margin}]
+    set core_area [expr {($die_x2 / double($dbu) - 2 * $margin) * $core_height}]
+}
 lassign [plan_regions $core_height] core_width column_width strip_height search_density rest_density
 
 # outline on the site grid
@@ -199,11 +244,45 @@ set east_ports [port_names {out_*}]
 set south_ports [port_names {reg_* tck trst_n tms tdi tdo test_mode scan_*}]
 
 # The clock root sits at the middle of the west edge, level with the column.
-place_pin -pin_name clk -layer M6 -location [list 0 [expr {$margin + $core_height / 2}]] -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not $west_ports clk] -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers M6 -ver_layers M5
+# With OUTLINE_DEF, every signal pin takes that DEF's shapes and place instead, and a port that it lacks,
+# or a pin of it that the netlist lacks, stops the step.
+if {[info exists ::env(OUTLINE_DEF)]} {
+    set tech [[ord::get_db] getTech]
+    set copied 0
+    foreach pin $outline_pins {
+        set name [dict get $pin name]
+        if {$name in {VDD VSS}} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin $name of $::env(OUTLINE_DEF) is not a port of the netlist"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        lassign [dict get $pin at] x y
+        foreach shape [dict get $pin shapes] {
+            lassign $shape layer x1 y1 x2 y2
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        }
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} [dict get $pin status]]
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: port [$bterm getName] has no pin in $::env(OUTLINE_DEF)"
+        }
+    }
+    puts "floorplan: $copied pins copied from $::env(OUTLINE_DEF)"
+} else {
+    place_pin -pin_name clk -layer M6 -location [list 0 [expr {$margin + $core_height / 2}]] -force_to_die_boundary
+    set_io_pin_constraint -pin_names [lsearch -all -inline -not $west_ports clk] -region left:*
+    set_io_pin_constraint -pin_names $east_ports -region right:*
+    set_io_pin_constraint -pin_names $south_ports -region bottom:*
+    place_pins -hor_layers M6 -ver_layers M5
+}
 
 # plan
 set free_area [expr {$core_width * $core_height - $macro_area}]
