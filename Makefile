@@ -592,6 +592,22 @@ $(BUILD)/final/spare_cells.txt: $(BUILD)/spares/spare_map.tsv
 	@awk -F'\t' '!/^#/ {print $$1}' $< > $@
 
 
+# the project's own scripts on the grade's layout: the release 1.0 checks with the grade's chain map, the
+# spares by the release 1.2 plan, and the floorplan and scan check of its database
+GRADE_CHECKS = CHECK_NETLIST=$(GRADE_BUILD)/final/$(TOP).v CHECK_DEF=$(GRADE_BUILD)/final/$(TOP).def \
+	CHECK_DB=$(GRADE_BUILD)/final/final.odb CHAIN_MAP=$(GRADE_BUILD)/place/scan_chains.tsv DESIGN_JSON=$(GRADE_DESIGN_JSON) \
+	CHECKS=$(GRADE_BUILD)/checks SPARE_DEF=$(GRADE_BUILD)/final/$(TOP).def
+
+.PHONY: grade-checks
+grade-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(GRADE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares $(GRADE_CHECKS) || status=1; \
+	env INPUT_DB=$(GRADE_BUILD)/final/final.odb FLOORPLAN_REPORT=$(GRADE_BUILD)/floorplan/floorplan.txt STAGE_DIR=$(GRADE_BUILD)/place ROUTED=1 \
+		$(PNR_RUN) flow/check_floorplan.tcl > $(GRADE_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(met |MISS)|^floorplan check' $(GRADE_BUILD)/final/check_floorplan.log; \
+	exit $$status
+
 # IR drop of both workloads from the sign-off's own output, for the hand-off views
 # The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders
 # are named from there.

@@ -88,7 +88,7 @@ proc check {db spef label} {
         foreach corner {slow fast} {
             set report $::reports/${label}_${mode}_$corner.txt
             session flow/final_timing.tcl $::stage_dir/${label}_${mode}_$corner.log [list INPUT_DB $db SPEF $spef \
-                MODE $mode MODE_SDC constraints/$mode.sdc CORNERS $corner REPORT $report]
+                MODE $mode MODE_SDC [expr {$mode eq "flow" ? $::env(SDC_FILE) : "constraints/$mode.sdc"}] CORNERS $corner REPORT $report]
             set file [open $report]
             set line [read $file]
             close $file
@@ -129,8 +129,9 @@ proc check_clocks {db spef label} {
 }
 
 # misses in the sign-off modes, as {mode corner kind}
-# The flow mode is shown but not judged. It also times the register port inputs on clk into the reg_clk
-# registers, which no sign-off mode does, and misses there after routing.
+# The flow mode, from the flow's own constraints, is shown but not judged. At 1.06 GHz it also times the
+# register port inputs on clk into the reg_clk registers, which no sign-off mode does, and misses there
+# after routing.
 proc misses {figures} {
     set found {}
     foreach mode $::modes {
