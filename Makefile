@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco-views spare-views metal-synth metal-views
+all: views eco-views spare-views metal-synth metal-views grade-views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -542,8 +542,10 @@ GRADE_PATCH := eco/speed_grade.patch
 GRADE_DESIGN_JSON := eco/grade_design.json
 GRADE_PERIOD := 833
 GRADE_SDC := constraints/grade_flow.sdc
+GRADE_OUTLINE := flow/release13_outline.def
+GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(GRADE_PERIOD) STAMP_EXTRA="grade $(GRADE_PERIOD)" OUTLINE_DEF=$(METAL_BUILD)/final/$(TOP).def \
+	FUNC_PERIOD=$(GRADE_PERIOD) STAMP_EXTRA="grade $(GRADE_PERIOD)" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(GRADE_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(GRADE_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(GRADE_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(GRADE_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
@@ -569,8 +571,14 @@ $(GRADE_SRC)/applied: $(GRADE_SRC)/stamp
 	@cp $< $@
 
 grade-synth grade-floorplan grade-place grade-cts grade-route grade-spares grade-repair grade-final grade-views: \
-		grade-%: $(GRADE_SRC)/applied $(METAL_BUILD)/final/$(TOP).gds
+		grade-%: $(GRADE_SRC)/applied
 	@$(GRADE_MAKE) $(patsubst spares,$(GRADE_BUILD)/spares/spares.odb,$(patsubst repair,eco,$*))
+
+# the outline and signal pins of release 1.3, which the grade's floorplan takes (flow/outline_def.py writes
+# them, and signoff-inputs compares them with the release 1.3 layout)
+.PHONY: grade-outline
+grade-outline: $(METAL_BUILD)/final/$(TOP).gds
+	python3 flow/outline_def.py $(METAL_BUILD)/final/$(TOP).def --source "release 1.3" > $(GRADE_OUTLINE)
 
 # spare groups in a routed layout, by the release 1.2 stage and group table, for the grade
 $(BUILD)/spares/stamp: $(BUILD)/route/route.odb $(BUILD)/place/scan_chains.tsv flow/spares.tcl flow/spare_group.tsv \
@@ -654,20 +662,26 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
-# The bench, mutants and coverage of releases 1.1 and 1.3 run on their patched sources beside the flow,
-# and their output follows at the end.
-.PHONY: eco-function metal-function
+# The bench, mutants and coverage of releases 1.1, 1.3 and 2.0 run on their patched sources beside the
+# flow, and their output follows at the end. The 1.2 GHz grade is placed after release 1.0, from its own
+# synthesis, and its early sign-off follows.
+.PHONY: eco-function metal-function grade-function
 ci:
 	@mkdir -p $(BUILD)
 	@status=0; \
+	$(MAKE) --no-print-directory grade-sources || status=1; \
 	$(MAKE) --no-print-directory eco-function > $(BUILD)/eco_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory metal-function > $(BUILD)/metal_function.log 2>&1 & metal=$$!; \
+	$(MAKE) --no-print-directory grade-function > $(BUILD)/grade_function.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def || status=1; \
+	$(MAKE) --no-print-directory grade-place || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/place/place.def || status=1; \
 	wait $$function || status=1; \
 	wait $$metal || status=1; \
-	cat $(BUILD)/eco_function.log $(BUILD)/metal_function.log; \
+	wait $$grade || status=1; \
+	cat $(BUILD)/eco_function.log $(BUILD)/metal_function.log $(BUILD)/grade_function.log; \
 	exit $$status
 
 eco-function: eco-sources
@@ -676,11 +690,14 @@ eco-function: eco-sources
 metal-function: metal-sources
 	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
+grade-function: grade-sources
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
+
 # sign-off outside CI
-# make signoff rebuilds the databases of every release in order, each the start of the next, and runs
-# the whole sign-off of the newest release's two workloads, the project's own scripts on its layout and
-# its IR views. make signoff-all signs off every release, for a change of a file that an older release
-# reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
+# make signoff rebuilds the databases of every release in order, each the start of the next, and the
+# 1.2 GHz grade, and runs the whole sign-off of both workloads of the newest 1.06 GHz release (1.3) and of
+# the grade (2.0), the project's own scripts on their layouts and their IR views. make signoff-all signs
+# off every release, for a change of a file that an older release reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
 # renews the release's rows of runs/signoff.csv. SIGNOFF_JOBS bounds the cores of each run, since the
 # planted faults each build the bench at once and 17 of them overran 47 GB on 15 cores.
 SIGNOFF_FLAGS ?=
@@ -696,8 +713,11 @@ METAL_CHECKS = CHECK_NETLIST=$(METAL_BUILD)/final/$(TOP).v CHECK_DEF=$(METAL_BUI
 	CHECK_DB=$(METAL_BUILD)/final/final.odb CHAIN_MAP=$(METAL_BUILD)/edit/scan_chains.tsv DESIGN_JSON=$(METAL_DESIGN_JSON) \
 	CHECKS=$(METAL_BUILD)/checks SPARE_DEF=$(METAL_BUILD)/final/$(TOP).def SPARE_USED=$(METAL_BUILD)/edit/spare_map.tsv \
 	MASK_BEFORE=$(SPARE_BUILD)/final/$(TOP).gds MASK_AFTER=$(METAL_BUILD)/final/$(TOP).gds
-.PHONY: signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
-signoff-inputs: views eco-views spare-views metal-synth metal-views
+.PHONY: grade-ir-views signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
+signoff-inputs: views eco-views spare-views metal-synth metal-views grade-views
+	@python3 flow/outline_def.py $(METAL_BUILD)/final/$(TOP).def --source "release 1.3" > $(GRADE_BUILD)/outline.def
+	@cmp -s $(GRADE_BUILD)/outline.def $(GRADE_OUTLINE) || { echo "$(GRADE_OUTLINE) does not match the release 1.3 \
+		layout; regenerate it with make grade-outline"; exit 1; }
 	@python3 signoff/scripts/bump_sources.py $(BUILD)/pdn/bumps.txt > $(BUILD)/pdn/bumps.toml
 	@cmp -s $(BUILD)/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
 		$(BUILD)/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }
@@ -712,6 +732,10 @@ signoff: signoff-inputs
 	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory metal-ir-views || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-ir-views || status=1; \
 	exit $$status
 
 signoff-all: signoff-inputs
@@ -732,6 +756,10 @@ signoff-all: signoff-inputs
 	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory metal-ir-views || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-ir-views || status=1; \
 	exit $$status
 
 # the project's own scripts on the layout of release 1.1, with the floorplan and scan check of its
@@ -777,6 +805,10 @@ metal-frozen: metal-views
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/metal_vias.py --start $(VIA_START) --final $(VIA_FINAL) --pins $(VIA_PINS) \
 		--changed $(VIA_CHANGED) --lef $(LAYOUT_LEFS) --toml signoff/metal_frozen.toml \
 		--report $(METAL_BUILD)/checks/vias/vias.txt
+
+grade-ir-views:
+	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-1200-func IR_RUN_SHIFT=build/signoff/$(TOP)-1200-shift \
+		IR_VIEWS_DIR=$(GRADE_BUILD)/views/files/ir
 
 metal-ir-views:
 	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-metal-func IR_RUN_SHIFT=build/signoff/$(TOP)-metal-shift \
