@@ -44,7 +44,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # scan step moves flops onto them, so they are kept.
 set_dont_touch [get_cells u_clock_control/u_stagger_*]
 
-synthesize -stages $out/stages
+# effort, medium unless SYNTH_EFFORT names another; the 1.2 GHz grade builds at high
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
