@@ -545,7 +545,7 @@ GRADE_SDC := constraints/grade_flow.sdc
 GRADE_OUTLINE := flow/release13_outline.def
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(GRADE_PERIOD) STAMP_EXTRA="grade $(GRADE_PERIOD)" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 STAMP_EXTRA="grade $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(GRADE_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(GRADE_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(GRADE_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(GRADE_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'

@@ -15,7 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+# The 1.2 GHz grade draws more current, and its VSS drop along the south edge, 34 um from the nearest
+# VSS bumps, passed the limit with M7 pairs every 10.8 um, so it takes them every 5.4 um (M7_PITCH).
+set m7_pitch [expr {[info exists ::env(M7_PITCH)] ? $::env(M7_PITCH) : 10.8}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $m7_pitch -offset 2.0
 
 # bump mesh
 # Bumps stand 50 um apart for each rail, VDD at (12.5 + 50 i, 12.5 + 50 j) from the core corner and VSS
