@@ -129,6 +129,16 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,267
+   * - `12 <12-speed-grade.rst>`_
+     - ce3c79f
+     - release 2.0, the 1.2 GHz grade: first complete layout, whole sign-off of func (fails IR drop)
+     - 47,987
+     - +21.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 9,389
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
