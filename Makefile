@@ -90,7 +90,7 @@ clock_report = env INPUT_DB=$(1) MODE=$(2) MODE_SDC=constraints/$(2).sdc REPORT=
 	$(PNR_RUN) flow/clock_report.tcl
 
 $(BUILD)/cts/stamp: $(BUILD)/place/place.odb flow/cts.tcl flow/clock_report.tcl $(SETUP) $(SDC_FILES) constraints/func.sdc constraints/shift.sdc FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,$(TOOL_VERSIONS)$(if $(MEMORY_FEED_FAR_REACH), feed $(MEMORY_FEED_FAR_REACH)))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/stamp
 	$(call logged,$(call layout,cts,INPUT_DB=$(BUILD)/place/place.odb CORNERS="slow fast"),$(BUILD)/cts/cts.log)
@@ -118,8 +118,8 @@ ECO_HOLD_MARGIN ?= 5
 REPAIR_INPUT ?= $(BUILD)/route/route.odb
 
 $(BUILD)/eco/stamp: $(REPAIR_INPUT) flow/eco.tcl flow/final_timing.tcl flow/clock_report.tcl $(SETUP) $(SDC_FILES) \
-		$(foreach mode,$(MODES),constraints/$(mode).sdc) FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+		$(foreach mode,$(MODES),constraints/$(mode).sdc) $(if $(CLOCK_BALANCE),flow/clock_balance.tcl) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)$(if $(CLOCK_BALANCE), balance $(CLOCK_BALANCE)))
 
 $(BUILD)/eco/eco.odb: private override THREADS = 4
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/stamp
@@ -545,7 +545,7 @@ GRADE_SDC := constraints/grade_flow.sdc
 GRADE_OUTLINE := flow/release13_outline.def
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 STAMP_EXTRA="grade $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=70 STAMP_EXTRA="grade $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(GRADE_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(GRADE_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(GRADE_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(GRADE_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'

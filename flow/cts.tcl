@@ -90,8 +90,11 @@ puts "cts: $trunk trunk nets on the double rule"
 # feed buffer is then sized to it. The long wires show only on routes, so arrivals are read on global
 # routes, and the aim is 10 ps below the registers' mean there: once routed and extracted the memories
 # came out 3 to 30 ps later against the registers than on global routes. They are not clocked 20 ps
-# early, because that cost the accumulator inputs 48 ps of setup for little hold. The buffers are kept
-# from later repairs.
+# early, because that cost the accumulator inputs 48 ps of setup for little hold. Where no net within
+# 130 um brings a memory within 10 ps of its aim, nets up to MEMORY_FEED_FAR_REACH are tried as well
+# (130 um unless set; the 1.2 GHz grade sets 180 um, since its accumulator_3 read 297.8 ps against an
+# aim of 281.7 ps from the best net within 130 um, and nets at 151 to 173 um gave 261 to 290 ps with
+# the strongest feed buffer). The buffers are kept from later repairs.
 set ::clock_tree_built 1
 set scene [expr {[llength $corners] > 1 ? {-scene slow} : {}}]
 proc arrival {pin} {
@@ -179,6 +182,7 @@ proc feed {far source} {
     estimate_parasitics -global_routing
 }
 set first [lindex $sources 0]
+set far_reach [expr {[info exists ::env(MEMORY_FEED_FAR_REACH)] ? $::env(MEMORY_FEED_FAR_REACH) : 130.0}]
 set report [open $reports/memory_clocks.txt w]
 puts $report [format "register mean arrival %.1f ps on global routes, the memories' aim" $target]
 dict for {memory entry} $hung {
@@ -187,17 +191,20 @@ dict for {memory entry} $hung {
     set reach [distance [lindex $first 1] $place]
     set rate [expr {([arrival $memory/clk] - [lindex $first 2]) / max(1.0, $reach)}]
     set offset [expr {[arrival $memory/clk] - [lindex $first 2] - 0.5 * $rate * $reach}]
-    set ranked [lsort -real -index 0 [lmap source $sources {
-        set reach [distance [lindex $source 1] $place]
-        if {$reach > 130.0} continue
-        list [expr {abs([lindex $source 2] + $offset + 0.5 * $rate * $reach - $target)}] $source
-    }]]
     set best ""
-    foreach entry [lrange $ranked 0 5] {
-        feed $far [lindex $entry 1]
-        set error [expr {abs([arrival $memory/clk] - $target)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error [lindex $entry 1]]
+    foreach limit [lsort -unique -real [list 130.0 $far_reach]] {
+        if {$best ne "" && [lindex $best 0] <= 10.0} break
+        set ranked [lsort -real -index 0 [lmap source $sources {
+            set reach [distance [lindex $source 1] $place]
+            if {$reach > $limit} continue
+            list [expr {abs([lindex $source 2] + $offset + 0.5 * $rate * $reach - $target)}] $source
+        }]]
+        foreach entry [lrange $ranked 0 5] {
+            feed $far [lindex $entry 1]
+            set error [expr {abs([arrival $memory/clk] - $target)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error [lindex $entry 1]]
+            }
         }
     }
     feed $far [lindex $best 1]

@@ -172,18 +172,35 @@ lassign [layout_state] cells_before wires_before
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/routed.spef
 
-set before [check $::env(INPUT_DB) $stage_dir/routed.spef before]
+# clock balance
+# Where CLOCK_BALANCE is set (the 1.2 GHz grade), flow/clock_balance.tcl first slows the drivers of the
+# earliest clk sinks by threshold voltage until the skew with the derates is within that bound, with no
+# cell moved and no wire changed, so the routed parasitics still hold; the repair starts from its result.
+set start $::env(INPUT_DB)
+if {[info exists ::env(CLOCK_BALANCE)]} {
+    session flow/clock_balance.tcl $stage_dir/balance.log [list INPUT_DB $start SPEF $stage_dir/routed.spef CORNERS slow \
+        CLOCK_BALANCE $::env(CLOCK_BALANCE) BALANCE_OUTPUT $stage_dir/balance]
+    set start $stage_dir/balance.odb
+    file copy -force $stage_dir/balance.def $stage_dir/eco.def
+}
+
+set before [check $start $stage_dir/routed.spef before]
 set found [misses $before]
 set report [open $reports/eco.txt w]
 puts $report [format "margins: setup %s ps, hold %s ps, in %s at both corners (flow is shown, not judged)" \
     $setup_margin $hold_margin [join $modes {, }]]
-puts $report "\nbefore (route)"
-puts $report [figure_table $before [check_clocks $::env(INPUT_DB) $stage_dir/routed.spef before]]
+if {$start ne $::env(INPUT_DB)} {
+    set file [open $stage_dir/balance.txt]
+    puts $report "\nclock balance (balance.txt)\n[string trimright [read $file]]"
+    close $file
+}
+puts $report "\nbefore (route[expr {$start ne $::env(INPUT_DB) ? ", clock balance" : ""}])"
+puts $report [figure_table $before [check_clocks $start $stage_dir/routed.spef before]]
 
 if {![llength $found]} {
     puts $report "\nnothing to fix: every sign-off mode meets setup and hold within the margins at both corners, with no slew, capacitance or fanout violation"
     close $report
-    file copy -force $::env(INPUT_DB) $stage_dir/eco.odb
+    file copy -force $start $stage_dir/eco.odb
     puts "eco: nothing to fix"
     exit
 }
@@ -196,7 +213,7 @@ foreach miss $found {
 # Each session leaves a filled and checked database, with its parasitics, for the next. Hold is mended
 # only where it misses, with delay cells and larger cells, never smaller ones, so that a mode does not
 # spend the setup slack of another.
-set input $::env(INPUT_DB)
+set input $start
 set spef $stage_dir/routed.spef
 set violations {}
 foreach mode $modes {
@@ -208,7 +225,7 @@ foreach mode $modes {
     set file [open $output.drc.rpt]
     lappend violations $mode [regexp -all -line {^violation type} [read $file]]
     close $file
-    if {$input ne $::env(INPUT_DB)} {
+    if {$input ne $start} {
         file delete [file rootname $input].odb [file rootname $input].def [file rootname $input].layout $spef
     }
     set input $output.odb
