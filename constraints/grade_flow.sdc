@@ -7,6 +7,7 @@ source constraints/clocks.sdc
 # into the reg_clk registers (func and bist) and on clk into the registers that the first group clock
 # takes over in test mode (capture and shift).
 
+set resets_at_clock_edge 1
 source constraints/ports.sdc
 
 # test_mode is set before a test and then held, so a change of it is never timed. Both of its values
@@ -29,8 +30,8 @@ set_false_path -from [get_clocks reg_clk] -through $register_outputs -to [get_cl
 set_false_path -from [get_clocks clk] -through $register_outputs -to [get_clocks reg_clk] ;# flop on clk, port on reg_clk: no mode
 
 # Capture and shift hold reg_rst_n and rst_n at 1, and func and bist give rst_n no port delay, so no
-# sign-off mode times reg_rst_n on clk or rst_n into an output. The flow's zero delay on rst_n stays for
-# its bound into the registers.
+# sign-off mode times reg_rst_n on clk or rst_n into an output. The flow's zero delay on rst_n and trst_n
+# stays for their bound into the registers, counted from the clock edge (resets_at_clock_edge).
 set_false_path -from [get_clocks clk] -through [get_ports reg_rst_n] ;# reg_rst_n on clk: no mode
 set_false_path -through [get_ports rst_n] -to [all_outputs] ;# rst_n into an output: no mode
 

@@ -65,9 +65,16 @@ if {$mode in {func bist flow}} {
     set_false_path -hold -from [get_ports {rst_n trst_n}] -to [all_registers] ;# asynchronous, no hold check
     if {$mode eq "flow"} {
         # The flow gives both resets a zero delay, so that the reset gating of the stream handshakes
-        # is timed and every input has a delay.
-        set_input_delay {*}$at_clk 0 [get_ports rst_n]
-        set_input_delay {*}$at_tck 0 [get_ports trst_n]
+        # is timed and every input has a delay. The 1.2 GHz grade's flow sets resets_at_clock_edge to
+        # count that delay from the clock edge, as func and bist do, and not from the registers' mean
+        # clock arrival, which made the flow's bound 290 ps tighter than the sign-off's.
+        if {[info exists resets_at_clock_edge]} {
+            set_input_delay -clock clk 0 [get_ports rst_n]
+            set_input_delay -clock tck 0 [get_ports trst_n]
+        } else {
+            set_input_delay {*}$at_clk 0 [get_ports rst_n]
+            set_input_delay {*}$at_tck 0 [get_ports trst_n]
+        }
     }
 } else {
     # The tester holds rst_n and reg_rst_n high through capture and shift, so their pins, which
