@@ -8,7 +8,9 @@
 # only where the skew over every clk sink with the derates falls, and the steps stop at the bound or
 # where no driver of the earliest sink helps.
 # Then the worst register-to-register setup path of func has its capture branch slowed in the same way,
-# kept only where that worst slack rises and the skew stays within the bound (scheduled skew). Hold is judged afterwards by the repair stage at both corners, which mends it where it misses.
+# kept only where that worst slack rises, the worst slack of every func path (ports and resets too)
+# does not fall, and the skew stays within the bound, or within the skew that the first step left where
+# it could not reach the bound (scheduled skew). Hold is judged afterwards by the repair stage at both corners, which mends it where it misses.
 # Reads INPUT_DB, SPEF, CLOCK_BALANCE (the skew bound in ps) and BALANCE_OUTPUT (a path without suffix),
 # with the slow corner alone (CORNERS=slow), as the clock check measures skew.
 set ::clock_tree_built 1
@@ -106,8 +108,13 @@ proc slower {name} {
     return $master
 }
 
+set first_master {}
+
 # the memory clock buffers are dont_touch against repairs; their threshold voltage may change here
 proc swap {name master} {
+    if {![dict exists $::first_master $name]} {
+        dict set ::first_master $name [[[$::block findInst $name] getMaster] getName]
+    }
     set inst [$::block findInst $name]
     set old [$inst getMaster]
     set kept [$inst isDoNotTouch]
@@ -169,6 +176,8 @@ proc register_worst {} {
 }
 lassign [register_worst] slack
 set first_slack $slack
+set design_worst [worst_slack]
+set skew_limit [expr {max($bound, [lindex [skew] 0])}]
 for {set round 0} {$round < 20} {incr round} {
     lassign [register_worst] slack start end capture
     set launch_time [get_property $start arrival_max_rise]
@@ -179,10 +188,12 @@ for {set round 0} {$round < 20} {incr round} {
         if {$master eq ""} continue
         set old [swap $name $master]
         set trial [lindex [register_worst] 0]
+        set trial_worst [worst_slack]
         lassign [skew] trial_skew
-        if {$trial > $slack + 0.2 && $trial_skew <= $bound} {
+        if {$trial > $slack + 0.2 && $trial_skew <= $skew_limit && $trial_worst >= $design_worst} {
             puts $report [format "  worst register path %.1f -> %.1f ps: %s %s -> %s (capture of %s at %.1f ps, launch %.1f ps; skew %.1f ps)" \
                 $slack $trial $name [$old getName] [$master getName] [get_full_name $end] $capture_time $launch_time $trial_skew]
+            set design_worst $trial_worst
             incr swaps
             set kept 1
             break
@@ -190,8 +201,8 @@ for {set round 0} {$round < 20} {incr round} {
         swap $name $old
     }
     if {!$kept} {
-        puts $report [format "  worst register path %s to %s (%.1f ps, capture clock %.1f ps, launch %.1f ps): no slower driver on the capture branch raises it within the bound" \
-            [get_full_name $start] [get_full_name $end] $slack $capture_time $launch_time]
+        puts $report [format "  worst register path %s to %s (%.1f ps, capture clock %.1f ps, launch %.1f ps): no slower driver on the capture branch raises it within %.1f ps of skew" \
+            [get_full_name $start] [get_full_name $end] $slack $capture_time $launch_time $skew_limit]
         break
     }
 }
@@ -203,6 +214,16 @@ puts $report [format "after %d swaps: clk skew with the derates %.1f ps (%.1f ps
     $swaps $end_skew $early [get_full_name $early_pin] $late [get_full_name $late_pin] [worst_slack]]
 close $report
 puts [read [open $output.txt]]
+
+# cells whose threshold changed, one line each with the old and new master
+set file [open $output.swaps w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $first_master $name] && [dict get $first_master $name] ne [[$inst getMaster] getName]} {
+        puts $file "$name [dict get $first_master $name] [[$inst getMaster] getName]"
+    }
+}
+close $file
 
 write_db $output.odb
 write_def $output.def

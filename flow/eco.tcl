@@ -197,47 +197,88 @@ if {$start ne $::env(INPUT_DB)} {
 puts $report "\nbefore (route[expr {$start ne $::env(INPUT_DB) ? ", clock balance" : ""}])"
 puts $report [figure_table $before [check_clocks $start $stage_dir/routed.spef before]]
 
-if {![llength $found]} {
+if {![llength $found] && ![info exists ::env(CLOCK_BALANCE)]} {
     puts $report "\nnothing to fix: every sign-off mode meets setup and hold within the margins at both corners, with no slew, capacitance or fanout violation"
     close $report
     file copy -force $start $stage_dir/eco.odb
     puts "eco: nothing to fix"
     exit
 }
-puts $report "\nmisses"
-foreach miss $found {
-    puts $report "  [join $miss { }]"
-}
 
 # repair, one mode a session
 # Each session leaves a filled and checked database, with its parasitics, for the next. Hold is mended
 # only where it misses, with delay cells and larger cells, never smaller ones, so that a mode does not
-# spend the setup slack of another.
+# spend the setup slack of another. Where CLOCK_BALANCE is set, the balance runs once more on the
+# repaired layout, because the repair's routing moves clock wires too (in run 13 a rerouted leaf net made
+# another sink the latest, 4.2 ps later), and the modes that miss after it are repaired once more.
 set input $start
+set input_def $stage_dir/eco.def
 set spef $stage_dir/routed.spef
 set violations {}
-foreach mode $modes {
-    if {[lsearch -index 0 $found $mode] < 0} {
-        continue
+set last_layout ""
+set swaps {}
+if {$start ne $::env(INPUT_DB)} {
+    lappend swaps $stage_dir/balance.swaps
+}
+for {set round 0} {1} {incr round} {
+    if {[llength $found]} {
+        puts $report [expr {$round ? "\nmisses after the second clock balance" : "\nmisses"}]
+        foreach miss $found {
+            puts $report "  [join $miss { }]"
+        }
     }
-    set output $stage_dir/repair_$mode
-    session flow/eco.tcl $stage_dir/repair_$mode.log [list ECO_REPAIR_MODE $mode ECO_OUTPUT $output INPUT_DB $input SPEF $spef]
-    set file [open $output.drc.rpt]
-    lappend violations $mode [regexp -all -line {^violation type} [read $file]]
+    foreach mode $modes {
+        if {[lsearch -index 0 $found $mode] < 0} {
+            continue
+        }
+        set output $stage_dir/repair_$mode[expr {$round ? "_again" : ""}]
+        session flow/eco.tcl $output.log [list ECO_REPAIR_MODE $mode ECO_OUTPUT $output INPUT_DB $input SPEF $spef]
+        set file [open $output.drc.rpt]
+        lappend violations $mode[expr {$round ? " (again)" : ""}] [regexp -all -line {^violation type} [read $file]]
+        close $file
+        if {[string match $stage_dir/repair_* $input]} {
+            file delete [file rootname $input].odb [file rootname $input].def [file rootname $input].layout $spef
+        }
+        set input $output.odb
+        set input_def $output.def
+        set spef $output.spef
+        set last_layout $output.layout
+        set swaps {}
+    }
+    if {![info exists ::env(CLOCK_BALANCE)] || $round} {
+        break
+    }
+    session flow/clock_balance.tcl $stage_dir/balance_repaired.log [list INPUT_DB $input SPEF $spef CORNERS slow \
+        CLOCK_BALANCE $::env(CLOCK_BALANCE) BALANCE_OUTPUT $stage_dir/balance_repaired]
+    set file [open $stage_dir/balance_repaired.txt]
+    puts $report "\nsecond clock balance, on the repaired layout (balance_repaired.txt)\n[string trimright [read $file]]"
     close $file
-    if {$input ne $start} {
-        file delete [file rootname $input].odb [file rootname $input].def [file rootname $input].layout $spef
+    set input $stage_dir/balance_repaired.odb
+    set input_def $stage_dir/balance_repaired.def
+    lappend swaps $stage_dir/balance_repaired.swaps
+    set found [misses [check $input $spef balanced]]
+}
+file copy -force $input $stage_dir/eco.odb
+file copy -force $input_def $stage_dir/eco.def
+file copy -force $spef $stage_dir/eco.spef
+if {$last_layout ne ""} {
+    set file [open $last_layout]
+    lassign [read $file] cells_after wires_after
+    close $file
+    file delete $last_layout
+} else {
+    set cells_after $cells_before
+    set wires_after $wires_before
+}
+foreach file_name $swaps {
+    set file [open $file_name]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] == 3} {
+            dict set cells_after [lindex $line 0] [lindex $line 2]
+        }
     }
-    set input $output.odb
-    set spef $output.spef
+    close $file
 }
-foreach suffix {odb def spef} {
-    file rename -force $output.$suffix $stage_dir/eco.$suffix
-}
-set file [open $output.layout]
-lassign [read $file] cells_after wires_after
-close $file
-file delete $output.layout
 
 # changes
 set added {}
@@ -266,7 +307,7 @@ dict for {name wire} $wires_after {
         incr rerouted
     }
 }
-puts $report "\nchanges, repaired in [join [dict keys $violations] {, }] (each cell in eco_changes.txt)"
+puts $report "\nchanges, repaired in [expr {[dict size $violations] ? [join [dict keys $violations] {, }] : "no mode"}] (each cell in eco_changes.txt)"
 puts $report [format "  %d cells added, %d removed, %d resized, %d nets with new wiring" [tcl::mathop::+ 0 {*}[dict values $added]] \
     [tcl::mathop::+ 0 {*}[dict values $removed]] [tcl::mathop::+ 0 {*}[dict values $resized]] $rerouted]
 foreach {kind counts} [list added $added removed $removed resized $resized] {
@@ -277,7 +318,9 @@ foreach {kind counts} [list added $added removed $removed resized $resized] {
 dict for {mode count} $violations {
     puts $report "  router violations after the $mode repair: $count"
 }
-puts $report "  check_placement passed after each repair"
+if {[dict size $violations]} {
+    puts $report "  check_placement passed after each repair"
+}
 
 set after [check $stage_dir/eco.odb $stage_dir/eco.spef after]
 puts $report "\nafter (eco)"
@@ -293,6 +336,6 @@ close $report
 set file [open $reports/eco.txt]
 puts [read $file]
 close $file
-if {[tcl::mathop::+ {*}[dict values $violations]] > 0} {
+if {[tcl::mathop::+ 0 {*}[dict values $violations]] > 0} {
     error "eco: router violations are left, see $stage_dir/repair_*.drc.rpt"
 }
