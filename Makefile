@@ -545,7 +545,7 @@ GRADE_SDC := constraints/grade_flow.sdc
 GRADE_OUTLINE := flow/release13_outline.def
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1200.toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=70 STAMP_EXTRA="grade $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 STAMP_EXTRA="grade $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(GRADE_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(GRADE_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(GRADE_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(GRADE_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
@@ -699,9 +699,11 @@ grade-function: grade-sources
 # the grade (2.0), the project's own scripts on their layouts and their IR views. make signoff-all signs
 # off every release, for a change of a file that an older release reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
 # renews the release's rows of runs/signoff.csv. SIGNOFF_JOBS bounds the cores of each run, since the
-# planted faults each build the bench at once and 17 of them overran 47 GB on 15 cores.
+# planted faults each build the bench at once and 17 of them overran 47 GB on 15 cores. make signoff runs
+# releases 1.3 and 2.0 side by side, each at 5 checks at once: a whole run kept about five cores busy
+# while its longest checks (gatesim, mutants, drc and ir, 33 to 44 minutes) ran.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 5
 SPARE_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
 ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final/$(TOP).v CHECK_DEF=$(ECO_BUILD)/final/$(TOP).def CHECK_DB=$(ECO_BUILD)/final/final.odb \
 	CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS=$(ECO_BUILD)/checks
@@ -727,15 +729,22 @@ signoff-inputs: views eco-views spare-views metal-synth metal-views grade-views
 	@$(MAKE) --no-print-directory check-vias $(METAL_CHECKS)
 
 signoff: signoff-inputs
-	@status=0; \
+	@{ status=0; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory metal-ir-views || status=1; \
+	exit $$status; } > $(BUILD)/signoff_release13.log 2>&1 & release13=$$!; \
+	{ status=0; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-ir-views || status=1; \
+	exit $$status; } > $(BUILD)/signoff_release20.log 2>&1 & release20=$$!; \
+	status=0; \
+	wait $$release13 || status=1; \
+	wait $$release20 || status=1; \
+	cat $(BUILD)/signoff_release13.log $(BUILD)/signoff_release20.log; \
 	exit $$status
 
 signoff-all: signoff-inputs
