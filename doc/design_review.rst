@@ -374,3 +374,62 @@ The findings M1 to M8 follow.
      - The plan does not show that the gates whose leaves take the new flops are not the latest sinks' (about 1.7 ps more on the output register gate's sinks).
      - ``make check-clocks`` on the release 1.3 layout.
      - Run 10: earliest and latest sink as in release 1.2 (216.5 and 290.2 ps), skew 73.7 ps in func and shift.
+
+1.2 GHz grade
+-------------
+
+The grade's plan (specification, section "1.2 GHz grade") was given, with the requirements, the run records, the layout scripts and constraints and a first routed layout of the grade, to a reviewer who had no part in it.
+The reviewer timed that layout again from its database and parasitics at SS and FF (the worst slacks matched the flow's own tables) and parsed its DEF, and worked the budgets, the clock tree with the new balance step, IR drop at the scaled power, hold at FF with more SLVT cells, the spares and the modes at 833 ps.
+These cases held: insertion and skew within their limits in func and shift; every balance swap kept through the repair; paths launched from the slowed capture branches at +53 ps or more at SS, and hold into them at +10.7 ps or more at FF; the shift hold misses before repair on stream inputs, not on the slowed branches; spares (63 full groups, 16.95 um reach, 1.62% of cell area, none in a chain); SLVT at 19.3%; the accumulator update at +43.8 ps; the memory power and IR scaling; the modes and crossing bounds; flush, reset and BIST on the final netlist.
+The reviewer did not check IR drop of that layout, DRC, LVS, equivalence, the RTL patch, the crossings beyond the constraints, or whether the spare gates could make a fix at 833 ps.
+The findings G1 to G8 follow; the layout of run 13 that they led to is a later one than the layout reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The balance brought the skew to 69.9 ps against its bound of 70 ps, and the shift hold repair after it rewired 44 clock nets: a leaf net grew from 97.2 to 103.4 um and made another sink the latest, and the final skew was 74.1 ps, 5.9 ps from the limit.
+     - The balance runs once more on the repaired layout, the modes that miss after it are repaired once more, and the bound is 66 ps.
+     - ``build/v2.0/eco/reports/eco.txt`` (both balances and the final skew); ``make grade-checks``; run 13: 67.5 ps.
+   * - G2
+     - medium
+     - The section quoted run 13, which had no record, no whole sign-off and no shift power or IR run; its IR figures were those of run 12's last layout.
+     - Run 13 is recorded with its whole sign-off of both workloads, and the IR figures are those of run 13.
+     - Run 13; ``make signoff``.
+   * - G3
+     - medium
+     - The band read budget (about 560 ps with setup, 245 ps to spare) does not hold on the layout: the worst band path took 694 ps with setup, and the band memory was clocked 35 ps after the window register, for +75.1 ps.
+     - The budget table gives the path from the layout with the clock term (run 13: 708 ps with setup, memory clocked 38 ps later, +66.8 ps).
+     - Specification, "Budgets at 833 ps"; the sign-off's slack check. No script reports the slack of each budget class, and the class figures in the table were read once from run 13.
+   * - G4
+     - medium
+     - The flow timed ``rst_n`` and ``trst_n`` from the registers' mean clock arrival (``at_mean_arrival``), about 290 ps later than func and bist, so the flow read +5.8 ps where func read +297.5 ps on the same path, and repair spent SLVT cells on the reset gating.
+     - The grade's flow constraints count both resets' zero delay from the clock edge (``resets_at_clock_edge`` in ``constraints/grade_flow.sdc``); the 1.06 GHz flow keeps its constraints.
+     - Run 13: the flow row of ``eco.txt`` reads the func worst (+29.9 ps).
+   * - G5
+     - low
+     - The memory feed figures were global-route readings, ``u_accumulator_1`` also took a feed beyond 130 um (147.5 um), and run 12 gave the aim as 271.7 ps for 281.7 ps.
+     - The specification gives the extracted memory arrivals and both long feeds, and run 12 is corrected.
+     - Specification, "Clock tree"; run 13.
+   * - G6
+     - low
+     - The scheduled-skew step looked only at register-to-register paths, so a swap could cost a port path (``out_tvalid`` from the reset synchronizer at +43.8 ps, ``cur_tvalid`` through six gates at +54.9 ps), and the budget table called the stream ports registered next to the pins.
+     - A scheduled-skew swap is kept only where the worst slack of every func path does not fall, and the stream rows of the budget table give these paths.
+     - ``flow/clock_balance.tcl``; specification, "Budgets at 833 ps".
+   * - G7
+     - low
+     - The test and scan pin budget is 40% of the period, so in capture it falls from 377 to 333 ps, which the section called unchanged.
+     - The budget table and the integration notes give 333 ps in capture.
+     - The sign-off's port budgets (40% of the mode's clock).
+   * - G8
+     - low
+     - The trunk counts (351 nets, 2,841 of 2,841 segments tapered), the hold share and the SLVT baseline could not be reproduced: the reviewer counted 342 trunk nets and 2,740 of 2,756 tapered segments, 1.49 to 1.56% of hold cells, and 15.1% SLVT is the grade's own first layout.
+     - The specification says what it counts (nets with the rule, wire segments with two points) and gives the hold share of ``make check-hold`` with the spares' delay cells, and the SLVT share of release 1.3 beside the grade's.
+     - Specification, "Clock tree" and "Floorplan, hold, spares and modes"; run 13.

@@ -150,6 +150,39 @@ Each V1 via that the change adds or removes lies on a cell pin with its M1 enclo
 The used spares are those of groups 4, 6 and 9 whose ``used by`` field is set.
 A further change takes only unused spares, and every logic cell lies within 28.74 um of the centre of a group that has none used (within 19.69 um of a group of the plan, used or not).
 
+Release 2.0 views
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the 1.2 GHz grade of the release 1.3 function, with ``clk`` at 833 ps in func, bist and capture (specification, section "1.2 GHz grade").
+It is a new layout from synthesis, so every cell, net and wire differs from release 1.3, but the outline, the memories' places and orientations, the pins, their layers and their order are those of release 1.3, so either grade takes the same place in the chip.
+``make grade-views`` writes its views, with the same file names, into ``v2.0/views/files`` in the build folder, and ``make grade-ir-views`` adds its IR drop there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change from release 1.3
+   * - ``lookahead.lef``
+     - none in the outline, the signal pins and their layers, or the power pins on M9; the obstructions follow the new layout (inside, M7 straps stand every 5.4 um in place of 10.8 um)
+   * - ``lookahead.gds``, ``lookahead.v``, ``lookahead_slow.spef``, ``lookahead_fast.spef``
+     - a new layout of the patched RTL (``eco/speed_grade.patch``), with its own clock tree and spares
+   * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
+     - written from the release 2.0 layout at 833 ps; the chip must time the block against these, since the clock arrivals (clk insertion delay up to 306.2 ps, skew 67.5 ps, run 13) and every arc differ from release 1.3
+   * - ``lookahead_func.sdc``, ``lookahead_bist.sdc``, ``lookahead_capture.sdc``
+     - ``clk`` at 833 ps, crossings and asynchronous inputs bounded by 833 ps; the stream port budgets outside the block stay 380 ps and 425 ps, and the test and scan pins keep 40% of the period, which is 333 ps in capture (377 ps at 1.06 GHz)
+   * - ``lookahead_shift.sdc``
+     - the same as release 1.3 (``clk`` at 2.5 ns in shift)
+   * - ``lookahead_scan_chains.tsv``
+     - new chains of 698 to 699 flops, traced from the release 2.0 database; the scan ports, groups and stagger order are those of release 1.3
+   * - ``lookahead_spares.tsv``
+     - new spare map (63 groups, none used), in the format of release 1.2
+   * - ``ir/``
+     - the drop of both workloads on the release 2.0 layout, the functional one at the scaled power
+
+The bumps of the block stay on M8 and M9 at a 50 um pitch, so the chip's bump plan is unchanged.
+The functional workload draws 84.3 mW at SS in place of 74.7 mW (run 13), since the memories' and the logic's switching power scale with the clock, and the chip's supply budget must take that for each engine of this grade.
+The shift workload draws 12.7 mW, against 12.3 mW at 1.06 GHz.
+
 Outline
 -------
 

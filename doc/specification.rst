@@ -899,3 +899,169 @@ The figures are from the release 1.3 flow run of run 10, on the release 1.0, 1.1
 
 The release repair stage found nothing to fix, so no miss needed a spare's delay cell, inverters or buffer.
 A further change in the strip beside the register port takes its spares from groups 5, 13 or 14, up to 28.74 um away, or from the unused cells of group 4.
+
+1.2 GHz grade
+-------------
+
+Release 2.0 is the release 1.3 function (OFFSET_LIMIT, the offset-limited flag, CAPABILITY version 3) with ``clk`` at 1.2 GHz (833 ps), laid out from synthesis in the outline of release 1.3 with the same pins and pin order, so that either grade takes the same place in the chip.
+The 1.06 GHz releases stay as they are.
+Figures of the grade's layout are from run 13 unless another run is named.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.06 GHz (releases 1.0 to 1.3)
+     - 1.2 GHz grade (release 2.0)
+   * - ``clk`` in func, bist and capture
+     - 943 ps
+     - 833 ps
+   * - Crossings and asynchronous inputs
+     - 943 ps
+     - 833 ps
+   * - ``clk`` in shift, ``reg_clk``, ``tck``, uncertainty, stream port budgets outside the block
+     - 2.5 ns, 5 ns, 20 ns; 28 ps setup and 8 ps hold; stream inputs 380 ps and output 425 ps
+     - the same
+   * - Test and scan pins in capture (40% of the period)
+     - 377 ps
+     - 333 ps
+   * - RTL
+     - release 1.3 (two patches)
+     - release 1.3 and ``eco/speed_grade.patch`` (below); no port, register or latency change
+   * - Synthesis
+     - medium effort
+     - high effort, which builds the cost lane sums as faster adders (run 12)
+   * - Outline, pins, macros
+     - 248.56 x 194.40 um, pins of release 1.3
+     - the same, copied from the release 1.3 final DEF (``flow/release13_outline.def``)
+   * - M7 straps
+     - every 10.8 um
+     - every 5.4 um
+   * - Memory clock feeds
+     - within 130 um of the memory's buffer
+     - within 130 um, or 180 um where no nearer net brings the memory within 10 ps of its aim
+   * - Clock balance on the routed layout
+     - none
+     - drivers of the earliest sinks and of the worst path's capture branch slowed by threshold voltage, before and after the repair stage
+   * - Power in the functional workload
+     - 74.7 mW
+     - 84.3 mW (memories 4.53, 5.66 and 3.40 mW, scaled with the clock; run 13)
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Every ``clk`` path has 833 ps less 28 ps of setup uncertainty, 805 ps, against 915 ps at 1.06 GHz: 110 ps less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 833 ps
+     - What holds it
+   * - Band read to window register
+     - 240 ps memory clock to output (derated), the bank select, five rotate levels and the window load multiplexer: the plan of 1.06 GHz put this at about 560 ps with setup, but the worst path of run 13 takes 708 ps with setup (240 ps from the memory, 443 ps in eight gates, 26 ps setup), and the band memory is clocked 38 ps after the window register with the derates
+     - unchanged RTL; +66.8 ps at SS in func (run 13)
+   * - Accumulator update
+     - read register, 16-bit saturating add, 55 ps memory setup; at 1.06 GHz a forward multiplexer came after the add, and the chip enable and write enable came from propagation's phase decode over 174 um
+     - the patch registers the controls, address and addends a cycle early and loads the forwarded sum into the read register, so the update starts from one register and no decode reaches the memory pins (class at placement: -87.5 ps before; +88.0 ps into the accumulators in run 13)
+   * - Cost lane adder tree
+     - eight-pixel differences, four-operand sums and the SAD in one cycle each; the worst path of every 1.06 GHz release (+5.2 ps at 943 ps), which would miss by about 105 ps at 833 ps as built there
+     - synthesis at high effort (run 12: cost lane class -77.2 ps at medium effort, -30.1 ps worst at high effort at placement) and scheduled skew on the routed layout (run 13: +23.6 to +30.1 ps)
+   * - Intra cost sums
+     - the neighbour and row sums of eight pixels feed the DC predictor and the cost in the next cycle
+     - the patch registers each sum in halves (class at placement: -69.8 and -45.0 ps before; +37.7 ps into the intra cost in run 13)
+   * - Stream inputs
+     - 380 ps outside, so 453 ps inside less 28 ps of uncertainty, counted from the registers' mean clock arrival
+     - unchanged RTL; the valid and user inputs pass a few gates into the intake's ready and error flags (``ref_tuser`` to ``status_format_error``, +69.1 ps in run 13)
+   * - Stream outputs
+     - 425 ps outside, so 408 ps inside less 28 ps of uncertainty
+     - unchanged RTL; the data leave output registers, and ``out_tvalid`` is gated by the synchronized reset (``u_rst_sync.stage[1]`` to ``out_tvalid``, +65.7 ps in run 13)
+   * - Output queue room
+     - the read request into the accumulator chip enables took the queue's count, a two-bit add and a compare
+     - the patch decodes the room by queue state
+   * - Register port
+     - 2.0 ns on ``reg_clk``
+     - unchanged
+   * - TAP and scan pins
+     - 40% of their clock: 8 ns on ``tck``, 1 ns in shift, and 333 ps in capture (377 ps at 1.06 GHz), which also binds the register port in capture
+     - unchanged
+   * - Crossings and asynchronous inputs
+     - one ``clk`` period, 833 ps
+     - two-flop synchronizers and four-phase handshakes as at 1.06 GHz; the handshakes count cycles, not time
+   * - Search and propagation throughput
+     - 2,400 lane-cycles and 8 cycles a block
+     - unchanged in cycles: the bench measures 372 cycles at six lanes and 8 propagation cycles on the patched RTL
+
+RTL changes
+~~~~~~~~~~~
+
+``eco/speed_grade.patch`` is applied after the two patches of releases 1.1 and 1.3, to a copy of the sources.
+Each change answers a path class of the release 1.3 RTL placed at 833 ps (run 12: -87.5 ps worst, -5,608 ps total at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Path that calls for it
+   * - ``propagate``
+     - update valid, words, lanes and parts registered from the next phase's values, a cycle early; chip enable, write enable and address of the accumulators from those registers
+     - accumulator ``ce_in``, ``we_in`` from ``source_slot``: 430 ps of decode and 400 ps of wire to the east bank, -87.5 and -43.1 ps
+   * - ``propagate``
+     - the forwarded sum is loaded into the read word, so the saturating adders start from one register; lane adders split with a carry-selected upper half
+     - accumulator ``wd_in`` from ``update_lane_bottom`` (92 loads, add, forward multiplexer), -57.0 ps
+   * - ``propagate``
+     - last-block test registered a cycle early
+     - part of the source read decode into the accumulator controls
+   * - ``intra_cost``
+     - neighbour sums and row sums registered in halves, added by the predictor and the cost
+     - ``left_sum_q`` from ``block_q`` (618 ps of logic), -69.8 ps; ``row_sum_q`` (674 ps), -45.0 ps
+   * - ``qp_output``
+     - queue room decoded by queue state
+     - ``stream_read`` into the accumulator chip enables
+   * - cost lanes
+     - none; synthesis at high effort
+     - ``quad_sum_q``, ``part_sum_q``, ``sad`` as ripple chains at medium effort, -33.2 to -77.2 ps
+
+The locked bench, model and cases pass on the patched RTL in every test (``tb/README.rst``, section "Release 2.0, the 1.2 GHz grade").
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as at 1.06 GHz: the four stagger gates, SLVT buffers from BUFx4 to BUFx16f held to 30 ps of their own skew, functional gates sized to ICGx3, and the memories hung on the first group's tree through a feed buffer and a BUFx16f at the nearest row.
+The limits are the same absolute figures (insertion at most 350 ps, skew at most 80 ps over every ``clk`` sink with the derates), and the derates alone part a sink's early and late arrival by 35 to 42 ps, so the routed sinks must lie within about 40 ps of each other without derates.
+Two steps differ:
+
+- A memory whose best feed net within 130 um leaves it more than 10 ps from its aim may take a net up to 180 um away. In run 12 ``u_accumulator_3`` read 297.8 ps against an aim of 281.7 ps on global routes from the best net within 130 um, and came out the latest sink of the routed layout. With the longer reach it reads 277.0 ps on global routes (run 13), and ``u_accumulator_1`` also takes a longer feed. Once routed and extracted the memories arrive at 258.0 to 277.7 ps against a register mean of 271.4 ps, so the global-route reading was off by up to about 30 ps either way, and the balance below takes up the early ones.
+- ``flow/clock_balance.tcl`` reads the routed layout at SS in func and gives the driver of the earliest sink's clock net, or a driver further up its branch, the next slower threshold voltage, while the skew with the derates falls, down to 66 ps. It then does the same on the capture branch of the worst register-to-register setup path, while that slack rises, the worst slack of every func path (ports and resets too) does not fall, and the skew stays within 66 ps or what the first step left. A threshold swap keeps the footprint and pins, so no cell moves and no wire changes. It runs before the repair stage and once more after it, since the repair's routing moves clock wires too (in an earlier draw of run 13 a rerouted leaf net made another sink the latest, 4.2 ps later), and hold is judged after each at both corners, with the modes that miss repaired.
+
+In run 13 the balance took the skew from 81.5 to 67.6 ps with eight swaps on five drivers (a leaf buffer that drove one register 30 ps early, a group root buffer and three memory clock buffers), and the worst register path from +23.6 to +30.0 ps with two swaps on cost lane capture branches, where the worst path had launched 10.4 ps after its capture clock.
+The second balance found nothing more to do, and the final layout reads 67.5 ps of skew (29.0 ps without derates) and 306.2 ps of insertion in func and shift.
+
+The trunk keeps the rule of twice the width and spacing on M6 and M7, which the router tapers to the default width, as at 1.06 GHz.
+The nets that take the rule are the trunk and the memories' feed and pin nets: 351 nets with 12,965 um of wire in run 13, and every M6 and M7 wire segment of them in the final DEF (1,664 of 1,664) is tapered.
+The longest register-tree trunk nets have 17.6 to 18.5 ps of wire delay and the accumulator memories' pin wires 36 to 38 ps, which the feed choice and the balance count.
+The limits are met with the trunk at the default width (run 13), so no rule that holds was sought.
+
+IR drop
+~~~~~~~
+
+The memories' figures scale with the clock to 4.53, 5.66 and 3.40 mW in the functional workload, and the logic's switching power with it, so the functional workload rises from 74.7 mW to about 84.4 mW.
+The drop scales with the power: 2.07% at 74.7 mW becomes about 2.35% at 84.9 mW, and the first layout of run 12 read 2.48% of VSS drop at the south edge on the 1.06 GHz grid, over the 2.4% limit.
+M7 straps every 5.4 um in place of 10.8 um halve the resistance of the layer that carries the current from the M8 mesh to the M5 straps.
+The sign-off of run 13 measured 84.3 mW, with 1.64% worst drop on VDD and 1.99% on VSS, and 12.7 mW in shift with 0.31% and 0.35%.
+The bumps on M8 and M9 stay at a 50 um pitch.
+
+Floorplan, hold, spares and modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, macro places and orientations, pin places and pin order are those of release 1.3; the grade's sign-off holds ports, pins, pin order and outline to the release 1.3 final DEF.
+The patched RTL at high effort gives more cells: utilization is 53.80% in run 13 (53% within 1.5 points), against 53.40% in release 1.2.
+SLVT takes 16.78% of cells (at most 28%), against 11.9% in release 1.0 (run 07), since the repair meets the shorter period with faster cells; the first draw of run 13, whose flow constraints still timed the resets too tightly, had 19.3%.
+Hold cells take 1.39% of cell area by ``make check-hold``, which counts the spares' delay cells (at most 8%), and hold at FF is met by the repair stage in every mode (worst +5.1 ps in shift at FF, run 13).
+Spares are added by the release 1.2 stage and group table between routing and repair: 63 full groups, 1.62% of cell area, every logic cell within 16.51 um of a full group's centre.
+The modes are those of the 1.06 GHz releases with ``clk`` at 833 ps in func, bist and capture; shift stays at 2.5 ns with the four stagger groups.
+The flow's own constraints (``constraints/grade_flow.sdc``) time the register port on ``reg_clk`` as func and bist do and on ``clk`` as capture and shift do, count the zero delay of ``rst_n`` and ``trst_n`` from the clock edge as func and bist do, and cut the combinations that no sign-off mode has, so the flow's worst path is the func worst (+29.9 ps in run 13).

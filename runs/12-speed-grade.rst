@@ -104,7 +104,7 @@ The flow met every mode (func setup +25.1 ps, hold +30.7 ps at SS), but ``make c
 
    clock tree shift: FAIL skew 84.6 ps over 80 ps
 
-The latest sink is the clock pin of ``u_accumulator_3``, 290.2 ps without derates against a register mean of 272.1 ps, since the memory clock stage found no feed net within 130 um that brought it near its aim (297.8 ps against 271.7 ps on global routes).
+The latest sink is the clock pin of ``u_accumulator_3``, 290.2 ps without derates against a register mean of 272.1 ps, since the memory clock stage found no feed net within 130 um that brought it near its aim (297.8 ps against 281.7 ps on global routes, 10 ps below the registers' mean there).
 With the memory figures of ``signoff/power_1200_func.toml``, ``signoff run signoff/lookahead_1200.toml --only power,ir`` passed on it at 84.8 mW, with 2.02% worst drop (12.7 mV) against 2.48% on the release 1.0 grid.
 Its whole sign-off was not run.
 

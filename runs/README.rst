@@ -139,6 +139,16 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,389
+   * - `13 <13-grade-clock-balance.rst>`_
+     - de84420
+     - release 2.0: memory feeds up to 180 um, clock balance by threshold voltage, flow constraints on the resets, whole sign-off of both workloads (only the record missing)
+     - 46,864
+     - +35.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 9,337
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
