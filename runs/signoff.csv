@@ -1,4 +1,24 @@
 name,figure,value
+lookahead-1200-func,bench_block_cycles,372
+lookahead-1200-func,bench_cycles,133030
+lookahead-1200-func,bench_lanes,6
+lookahead-1200-func,bench_propagate_cycles,8
+lookahead-1200-func,bench_shift_from_ns,36
+lookahead-1200-func,bench_shift_to_ns,3693
+lookahead-1200-func,block_lane_cycles,2232
+lookahead-1200-func,cell_area_um2,9336.74
+lookahead-1200-func,core_area_um2,46425.5
+lookahead-1200-func,die_area_um2,48320.5
+lookahead-1200-func,excepted_endpoints,4780
+lookahead-1200-func,exceptions,18
+lookahead-1200-func,hold_slack_ns,0.002792
+lookahead-1200-func,max_delays_ns,0.833
+lookahead-1200-func,period_ns,0.833
+lookahead-1200-func,power_mw,84.2911
+lookahead-1200-func,setup_slack_ns,0.035142
+lookahead-1200-func,synth_cells,46864
+lookahead-1200-func,timed_endpoints,115145
+lookahead-1200-func,wire_length_um,634251
 lookahead-eco-func,bench_block_cycles,372
 lookahead-eco-func,bench_cycles,132997
 lookahead-eco-func,bench_lanes,6
