@@ -19,6 +19,26 @@ lookahead-1200-func,setup_slack_ns,0.035142
 lookahead-1200-func,synth_cells,46864
 lookahead-1200-func,timed_endpoints,115145
 lookahead-1200-func,wire_length_um,634251
+lookahead-1200-shift,bench_block_cycles,372
+lookahead-1200-shift,bench_cycles,133030
+lookahead-1200-shift,bench_lanes,6
+lookahead-1200-shift,bench_propagate_cycles,8
+lookahead-1200-shift,bench_shift_from_ns,36
+lookahead-1200-shift,bench_shift_to_ns,3693
+lookahead-1200-shift,block_lane_cycles,2232
+lookahead-1200-shift,cell_area_um2,9336.74
+lookahead-1200-shift,core_area_um2,46425.5
+lookahead-1200-shift,die_area_um2,48320.5
+lookahead-1200-shift,excepted_endpoints,4780
+lookahead-1200-shift,exceptions,18
+lookahead-1200-shift,hold_slack_ns,0.002792
+lookahead-1200-shift,max_delays_ns,0.833
+lookahead-1200-shift,period_ns,0.833
+lookahead-1200-shift,power_mw,12.7308
+lookahead-1200-shift,setup_slack_ns,0.035142
+lookahead-1200-shift,synth_cells,46864
+lookahead-1200-shift,timed_endpoints,115145
+lookahead-1200-shift,wire_length_um,634251
 lookahead-eco-func,bench_block_cycles,372
 lookahead-eco-func,bench_cycles,132997
 lookahead-eco-func,bench_lanes,6
