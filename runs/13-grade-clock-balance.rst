@@ -67,7 +67,25 @@ The whole sign-off of both workloads on the second draw (final DEF MD5 a4c63aef)
 
 Every other check passed: setup +35.1 ps and hold +2.8 ps (shift at FF) over every mode and corner, clock slew 40.6 ps, power 84.3 mW with 1.64% and 1.99% of drop in func, 12.7 mW with 0.31% and 0.35% in shift, DRC, LVS, equivalence, frozen ports, pins, pin order and outline of release 1.3, the bench, 17 planted faults, both mutant draws and gate simulation.
 The record check fails until ``make signoff SIGNOFF_FLAGS=--record`` writes the grade's rows.
+The project's own equivalence proof of the placed netlist against the patched RTL (``make equivalence`` with the grade's variables, as ``GRADE_MAKE`` in the Makefile sets them, and ``BUILD=build/v2.0``) gave EQUIVALENT with ``scan_en`` at 0 and the memories compared at their pins; the sign-off's equiv and rtl checks cover the final netlist, with 29 of 35,817 compare points of the cost lanes' SAD resting on random cycles, as its note says.
 ``make grade-checks`` passed on the same layout: utilization 53.80%, SLVT 16.78%, hold cells 1.39%, insertion 306.2 ps and skew 67.5 ps in func and shift, spares 1.62% and 16.51 um reach, flush, reset and BIST.
+
+Clean checkout and release runs
+-------------------------------
+
+From a clean checkout of de84420 beside the lock, with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt every release with the same routed DEFs (1e49bf93, d599dd28, a3441971, 6cf004ec) and the grade's final DEF a4c63aef, and ran releases 1.3 and 2.0 side by side (2 hours 21 minutes, with a local CI run and the first release run beside it for part of the time)::
+
+   SIGNOFF PASS lookahead-metal-func: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS lookahead-metal-shift: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS lookahead-1200-func: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS lookahead-1200-shift: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``make metal-checks`` and ``make grade-checks`` passed there, and the figures equal those above.
+Local CI (``.ci/run`` on a clean clone of 9279908 with an empty HOME) passed in 631 s.
+Its rows of ``runs/signoff.csv`` were committed as d06f206 (func) and 9279908 (shift), and on the same build, from clean clones of those commits beside the lock, ``signoff run signoff/lookahead_1200.toml --release`` gave::
+
+   SIGNOFF PASS lookahead-1200-func: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS lookahead-1200-shift: 31 passed; not applicable: antenna, rebuilt, levels
 
 Result
 ------
