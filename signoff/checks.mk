@@ -96,7 +96,10 @@ check-utilization:
 		--percent $(UTILIZATION_PERCENT) --tolerance $(UTILIZATION_TOLERANCE)
 
 # spare cells against their plan, on the release 1.2 layout by default
+# Their dont_touch is read from CHECK_DB, which must be given as the database of SPARE_DEF, because its
+# default is the release 1.0 layout. The bad inputs start from SPARE_DEF_DB.
 SPARE_DEF ?= $(BUILD)/v1.2/final/$(TOP).def
+SPARE_DEF_DB ?= $(BUILD)/v1.2/final/final.odb
 SPARE_GROUP := flow/spare_group.tsv
 SPARE_PATTERN := spare_g*
 SPARE_REACH_UM := 20
@@ -108,10 +111,23 @@ METAL_NETLIST ?= $(BUILD)/v1.3/final/$(TOP).v
 METAL_CHAIN_MAP ?= $(BUILD)/v1.3/edit/scan_chains.tsv
 METAL_SPARE_USED ?= $(BUILD)/v1.3/edit/spare_map.tsv
 
+spare_flags = $(CHECKS)/spares/dont_touch.tsv
+spare_dump = env SPARE_DB=$(CHECK_DB) SPARE_FLAGS=$(spare_flags) SPARE_PATTERN='$(SPARE_PATTERN)' \
+	$(PNR_RUN) $(CHECK_SCRIPTS)/spare_protection.tcl
+
 .PHONY: check-spares
+check-spares: THREADS = 1
 check-spares:
-	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_plan.py --def $(SPARE_DEF) --lef $(LAYOUT_LEFS) --group $(SPARE_GROUP) \
-		--reach $(SPARE_REACH_UM) --max-percent $(SPARE_MAX_PERCENT) --halo $(MACRO_HALO_UM) $(if $(SPARE_USED),--used $(SPARE_USED))
+	@mkdir -p $(CHECKS)/spares
+	@rm -f $(spare_flags)
+	@status=0; \
+	if [ "$(origin CHECK_DB)" = file ]; then echo "spares: FAIL CHECK_DB must name the database of $(SPARE_DEF)"; status=1; \
+	elif ! $(spare_dump) > $(CHECKS)/spares/dont_touch.log 2>&1; then tail -5 $(CHECKS)/spares/dont_touch.log; \
+		echo "spares: FAIL the dont_touch of $(CHECK_DB) was not read"; status=1; fi; \
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/spare_plan.py --def $(SPARE_DEF) --lef $(LAYOUT_LEFS) --group $(SPARE_GROUP) \
+		--reach $(SPARE_REACH_UM) --max-percent $(SPARE_MAX_PERCENT) --halo $(MACRO_HALO_UM) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+		--dont-touch $(spare_flags) || status=1; \
+	exit $$status
 
 # masks of a metal-only change against its start, flat and layer by layer, in the kit's layer names
 MASK_BEFORE ?= $(BUILD)/v1.2/final/$(TOP).gds
@@ -202,6 +218,11 @@ checks-bad: $(VT_MODELS)
 	@$(plant) spare-untied --input $(METAL_SPARE_DEF) --output $(BAD)/spare_used_untied.def
 	$(call expect_failure,spares_used,$(check_make) check-spares SPARE_DEF=$(BAD)/spare_used_untied.def \
 		SPARE_USED=$(METAL_SPARE_USED),spares: untied: spare_g[0-9]+_flop_[0-9]+/CLK floating)
+	@env SPARE_DB=$(SPARE_DEF_DB) PLANTED_DB=$(BAD)/spare_open.odb PLANTED_CELL=spare_g30_flop_1 $(PNR_RUN) \
+		$(CHECK_SCRIPTS)/spare_protection.tcl > $(BAD)/plant_spare.log 2>&1 || { tail -5 $(BAD)/plant_spare.log; exit 1; }
+	@grep '^planted' $(BAD)/plant_spare.log
+	$(call expect_failure,spares_dont_touch,$(check_make) check-spares CHECK_DB=$(BAD)/spare_open.odb \
+		CHECKS=$(BAD)/checks,spares: cell spare_g30_flop_1 is not dont_touch)
 	@$(plant) open-pin --input $(METAL_NETLIST) --instance spare_g04_flop_0 --pin D --output $(BAD)/flag_open.v
 	$(call expect_failure,reset_flag,$(check_make) check-reset CHECK_NETLIST=$(BAD)/flag_open.v CHAIN_MAP=$(METAL_CHAIN_MAP) \
 		CHECKS=$(BAD)/checks,reset netlist: FAIL RESET FAIL reg_rdata unknown in the read of 0x14)

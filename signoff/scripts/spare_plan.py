@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of a routed layout against the spare plan: reach, functions, area and ties."""
+"""Spare cells of a routed layout against the spare plan: reach, functions, area, ties and dont_touch."""
 
 import argparse
 import re
@@ -81,6 +81,32 @@ def read_connections(path):
     raise ValueError(f"{path}: no complete NETS section")
 
 
+def read_dont_touch(path):
+    """Instance count of the database, and the dont_touch of its spare cells and of the nets on their pins."""
+    count = None
+    flags = {"cell": {}, "net": {}}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            if not line.strip():
+                continue
+            if line.startswith("#"):
+                match = re.search(r", (\d+) instances$", line.strip())
+                if match:
+                    count = int(match.group(1))
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[1] not in flags or fields[2] not in ("0", "1"):
+                raise ValueError(f"{path}: unparsed line {number}: {line.strip()}")
+            flags[fields[1]][fields[0].replace("\\", "")] = fields[2] == "1"
+    if count is None and not flags["cell"] and not flags["net"]:
+        raise ValueError(f"{path}: empty")
+    if count is None:
+        raise ValueError(f"{path}: no instance count")
+    if not flags["cell"]:
+        raise ValueError(f"{path}: no spare cells")
+    return count, flags["cell"], flags["net"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -92,6 +118,7 @@ def main():
     parser.add_argument("--max-percent", type=float, required=True, help="largest spare share of the cell area")
     parser.add_argument("--halo", type=float, nargs=2, required=True, help="macro halo in x and y, um")
     parser.add_argument("--used", help="spare map whose last column names the change that used each spare, - if none")
+    parser.add_argument("--dont-touch", required=True, help="dont_touch of the spare cells and nets in the layout's database")
     arguments = parser.parse_args()
 
     try:
@@ -214,6 +241,44 @@ def main():
                         connected.append(f"{name}/{pin} drives {net}")
     faults += [f"untied: {item}" for item in untied] + [f"connected: {item}" for item in connected]
 
+    # dont_touch
+    # The DEF does not carry it, so it is read from the database. Spare cells and tie nets must all have
+    # it, except a used spare, which the change hands back to the logic.
+    tie_nets = set()
+    for number, functions in groups.items():
+        for level, function in (("high", "tiehi"), ("low", "tielo")):
+            name = f"{arguments.prefix}{number:02d}_{level}"
+            if name in nets:
+                tie_nets.add(name)
+            for cell, master, centre in functions.get(function, []):
+                tie_nets.update(pin_net[(cell, pin)] for pin, direction in pins.get(master, {}).items()
+                                if direction == "OUTPUT" and (cell, pin) in pin_net)
+    spare_cells = sorted(name for name in placed if name.startswith(arguments.prefix))
+    protection = None
+    try:
+        instances, cell_flags, net_flags = read_dont_touch(arguments.dont_touch)
+    except (OSError, ValueError) as error:
+        faults.append(f"dont_touch: cannot read the table: {error}")
+    else:
+        if instances != len(components):
+            faults.append(f"dont_touch: the database has {instances} instances and the DEF {len(components)}, "
+                          "so they are not the same layout")
+        else:
+            absent = [name for name in spare_cells if name not in cell_flags] + \
+                [name for name in sorted(tie_nets) if name not in net_flags]
+            if absent:
+                faults.append(f"dont_touch: the table has no entry for {len(absent)} spare cells or tie nets: "
+                              + ", ".join(absent[:5]))
+            extra = sorted(set(cell_flags) - set(spare_cells))
+            if extra:
+                faults.append(f"dont_touch: {len(extra)} spare cells of the database are not in the DEF: " + ", ".join(extra[:5]))
+            kept = [name for name in spare_cells if name not in used]
+            faults += [f"cell {name} is not dont_touch" for name in kept if cell_flags.get(name) is False]
+            faults += [f"tie net {name} is not dont_touch" for name in sorted(tie_nets) if net_flags.get(name) is False]
+            protection = (sum(1 for name in kept if cell_flags.get(name)), len(kept),
+                          sum(1 for name in tie_nets if net_flags.get(name)), len(tie_nets),
+                          [name for name in spare_cells if name in used and not cell_flags.get(name)])
+
     # reach
     # A logic cell's distance to a group is taken between its centre and the group's centre, the mean of
     # the group's spare centres. The distance to the farthest spare of that group is given beside it.
@@ -266,6 +331,11 @@ def main():
               + (f" (cell at {left_cell[0]:.2f}, {left_cell[1]:.2f})" if left_cell else "")
               + f" to the centre of a full group, against {arguments.reach:g} um in the plan")
     print(f"spares: {len(untied)} untied inputs or tie nets, {len(connected)} connected spare pins")
+    if protection:
+        cells_kept, cells, nets_kept, tie_count, open_used = protection
+        print(f"spares: dont_touch on {cells_kept} of {cells} " + ("unused " if used else "") + f"cells and {nets_kept} of "
+              f"{tie_count} tie nets" + (f"; {len(open_used)} of {len(used)} used cells without it" if used else "")
+              + (f" ({', '.join(open_used)})" if open_used else ""))
     if not complete:
         faults.append("no group holds every function")
     if worst > arguments.reach:
