@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco-views spare-views metal-synth metal-views grade-views
+all: views eco-views spare-views metal-synth metal-views grade-views power-views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -616,6 +616,109 @@ grade-checks:
 	grep -E '^(met |MISS)|^floorplan check' $(GRADE_BUILD)/final/check_floorplan.log; \
 	exit $$status
 
+# release 2.1: the 1.2 GHz grade at lower power, a new layout from synthesis
+# Its sources are those of release 2.0 with eco/power_recovery.patch on top, and the grade's stages and
+# settings build it in a folder of its own. A power stage between the spares and the repair stage gives
+# cells with setup to spare a slower threshold voltage, and the repair stage then mends what misses.
+POWER_BUILD := $(BUILD)/v2.1
+POWER_SRC := $(POWER_BUILD)/src
+POWER_PATCH := eco/power_recovery.patch
+POWER_DESIGN_JSON := eco/power_design.json
+POWER_SIGNOFF_CONFIG := signoff/$(TOP)_power.toml
+POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) DESIGN_JSON=$(POWER_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
+	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 STAMP_EXTRA="power $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	REPAIR_INPUT=$(POWER_BUILD)/recover/recover.odb VIEWS_SPARE_MAP=$(POWER_BUILD)/spares/spare_map.tsv \
+	IMAGE_INPUTS=$(POWER_BUILD)/final/spare_cells.txt \
+	IMAGE_OPTIONS='-rd added=$(abspath $(POWER_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
+
+.PHONY: power-sources power-synth power-floorplan power-place power-cts power-route power-spares power-recover power-repair power-final power-views
+power-sources: $(POWER_SRC)/applied
+
+$(POWER_SRC)/stamp: $(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH) $(wildcard $(POWER_PATCH)) $(ECO_SOURCES) \
+		$(wildcard eco/faults/*.patch eco/metal_faults/*.patch) FORCE
+	$(call stamp,$(TOP))
+
+$(POWER_SRC)/applied: $(POWER_SRC)/stamp
+	@rm -rf $(POWER_SRC)/rtl $(POWER_SRC)/tb $(POWER_SRC)/model $(POWER_SRC)/tests $(POWER_BUILD)/faults
+	@cp -r rtl tb model tests $(POWER_SRC)/
+	@patch -s -p1 -d $(POWER_SRC) < $(ECO_PATCH)
+	@patch -s -p1 -d $(POWER_SRC) < $(METAL_PATCH)
+	@patch -s -p1 -d $(POWER_SRC) < $(GRADE_PATCH)
+	$(if $(wildcard $(POWER_PATCH)),@patch -s -p1 -d $(POWER_SRC) < $(POWER_PATCH))
+	@rm -rf $(POWER_SRC)/tests/cases
+	@cd $(POWER_SRC) && python3 -B tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
+	@mkdir -p $(POWER_BUILD)/faults
+	@for fault in eco/faults/*.patch; do sed 's|build/v1\.1/src/|build/v2.1/src/|g' $$fault > $(POWER_BUILD)/faults/$$(basename $$fault); done
+	@for fault in eco/metal_faults/*.patch; do sed 's|build/v1\.3/src/|build/v2.1/src/|g' $$fault > $(POWER_BUILD)/faults/$$(basename $$fault); done
+	@cp $< $@
+
+power-synth power-floorplan power-place power-cts power-route power-spares power-recover power-repair power-final power-views: \
+		power-%: $(POWER_SRC)/applied
+	@$(POWER_MAKE) $(patsubst recover,$(POWER_BUILD)/recover/recover.odb,$(patsubst spares,$(POWER_BUILD)/spares/spares.odb,$(patsubst repair,eco,$*)))
+
+# threshold voltage by slack on the routed layout with spares, before the repair stage
+# Only the threshold changes, so that no cell moves and no wire changes. The stage runs on four threads
+# whatever THREADS is, so that its result does not change with it.
+RECOVER_SETUP_MARGIN ?= 20
+RECOVER_SKEW_RISE ?= 3
+RECOVER_INSERTION_BOUND ?= 330
+
+$(BUILD)/recover/stamp: $(BUILD)/spares/spares.odb flow/recover.tcl flow/recover_clock.tcl $(SETUP) $(SDC_FILES) FORCE
+	$(call stamp,$(TOOL_VERSIONS) $(RECOVER_SETUP_MARGIN) $(RECOVER_SKEW_RISE) $(RECOVER_INSERTION_BOUND))
+
+$(BUILD)/recover/recover.odb: private override THREADS = 4
+$(BUILD)/recover/recover.odb: $(BUILD)/recover/stamp
+	@rm -rf $(BUILD)/recover/reports
+	$(call logged,$(call layout,recover,INPUT_DB=$(BUILD)/spares/spares.odb CORNERS=slow RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) \
+		RECOVER_SKEW_RISE=$(RECOVER_SKEW_RISE) RECOVER_INSERTION_BOUND=$(RECOVER_INSERTION_BOUND)),$(BUILD)/recover/recover.log)
+	@cat $(BUILD)/recover/reports/recover.txt
+
+# power of a final layout by class, unit and threshold voltage, for each workload
+# The power of each cell is the sign-off's own (its power check's table), so a whole sign-off run of the
+# workload must come first. The clock pin share of each flop is computed again from the run's parasitics
+# and activity with the flop's other pins held still, and each gate is given the unit of its loads.
+BREAKDOWN_BUILD ?= $(POWER_BUILD)
+BREAKDOWN_RUN ?= build/signoff/$(TOP)-power
+BREAKDOWN_POWER ?= signoff/power_recovery
+BREAKDOWN_RELEASE ?= release 2.1
+
+.PHONY: power-breakdown grade-power-breakdown
+power-breakdown:
+	@for workload in func shift; do \
+		mkdir -p $(BREAKDOWN_BUILD)/power/$$workload; \
+		env NETLIST=$(BREAKDOWN_BUILD)/final/$(TOP).v SPEF=$(BREAKDOWN_RUN)-$$workload/parasitics/SS.spef \
+			ACTIVITY=$(BREAKDOWN_RUN)-$$workload/activity/activity.tcl MODE_SDC=constraints/$$workload.sdc \
+			FUNC_PERIOD=$(GRADE_PERIOD) DESIGN_TOP=$(TOP) OUT_DIR=$(BREAKDOWN_BUILD)/power/$$workload \
+			sta -no_splash -exit flow/power_breakdown.tcl > $(BREAKDOWN_BUILD)/power/$$workload/breakdown.log 2>&1 \
+			|| { tail -5 $(BREAKDOWN_BUILD)/power/$$workload/breakdown.log; exit 1; }; \
+		python3 flow/power_breakdown.py --cells $(BREAKDOWN_RUN)-$$workload/power/instances.tsv \
+			--loads $(BREAKDOWN_BUILD)/power/$$workload/loads.tsv --clock-pins $(BREAKDOWN_BUILD)/power/$$workload/clock_pins.tsv \
+			--activity $(BREAKDOWN_RUN)-$$workload/activity/activity.tcl --power-file $(BREAKDOWN_POWER)_$$workload.toml \
+			--signoff-report $(BREAKDOWN_RUN)-$$workload/report.json \
+			--title "$(BREAKDOWN_RELEASE), $$workload workload at SS ($(BREAKDOWN_BUILD)/final, $(BREAKDOWN_RUN)-$$workload)" \
+			> $(BREAKDOWN_BUILD)/power/breakdown_$$workload.txt || exit 1; \
+		cat $(BREAKDOWN_BUILD)/power/breakdown_$$workload.txt; \
+	done
+
+grade-power-breakdown:
+	@$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(GRADE_BUILD) BREAKDOWN_RUN=build/signoff/$(TOP)-1200 \
+		BREAKDOWN_POWER=signoff/power_1200 BREAKDOWN_RELEASE="release 2.0"
+
+# the project's own scripts on the layout of release 2.1, as on release 2.0
+POWER_CHECKS = CHECK_NETLIST=$(POWER_BUILD)/final/$(TOP).v CHECK_DEF=$(POWER_BUILD)/final/$(TOP).def \
+	CHECK_DB=$(POWER_BUILD)/final/final.odb CHAIN_MAP=$(POWER_BUILD)/place/scan_chains.tsv DESIGN_JSON=$(POWER_DESIGN_JSON) \
+	CHECKS=$(POWER_BUILD)/checks SPARE_DEF=$(POWER_BUILD)/final/$(TOP).def
+
+.PHONY: power-checks
+power-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(POWER_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-spares $(POWER_CHECKS) || status=1; \
+	env INPUT_DB=$(POWER_BUILD)/final/final.odb FLOORPLAN_REPORT=$(POWER_BUILD)/floorplan/floorplan.txt STAGE_DIR=$(POWER_BUILD)/place ROUTED=1 \
+		$(PNR_RUN) flow/check_floorplan.tcl > $(POWER_BUILD)/final/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(met |MISS)|^floorplan check' $(POWER_BUILD)/final/check_floorplan.log; \
+	exit $$status
+
 # IR drop of both workloads from the sign-off's own output, for the hand-off views
 # The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders
 # are named from there.
@@ -662,26 +765,30 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
-# The bench, mutants and coverage of releases 1.1, 1.3 and 2.0 run on their patched sources beside the
-# flow, and their output follows at the end. The 1.2 GHz grade is placed after release 1.0, from its own
-# synthesis, and its early sign-off follows.
-.PHONY: eco-function metal-function grade-function
+# The bench, mutants and coverage of releases 1.1, 1.3, 2.0 and 2.1 run on their patched sources beside
+# the flow, and their output follows at the end. Release 2.1, the newest layout of the 1.2 GHz grade, is
+# placed after release 1.0, from its own synthesis, and its early sign-off follows; release 2.0 differs
+# from it only by the fourth patch and its stages after routing, so it is not placed in CI.
+.PHONY: eco-function metal-function grade-function power-function
 ci:
 	@mkdir -p $(BUILD)
 	@status=0; \
 	$(MAKE) --no-print-directory grade-sources || status=1; \
+	$(MAKE) --no-print-directory power-sources || status=1; \
 	$(MAKE) --no-print-directory eco-function > $(BUILD)/eco_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory metal-function > $(BUILD)/metal_function.log 2>&1 & metal=$$!; \
 	$(MAKE) --no-print-directory grade-function > $(BUILD)/grade_function.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory power-function > $(BUILD)/power_function.log 2>&1 & power=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def || status=1; \
-	$(MAKE) --no-print-directory grade-place || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_BUILD)/place/place.def || status=1; \
+	$(MAKE) --no-print-directory power-place || status=1; \
+	signoff run $(POWER_SIGNOFF_CONFIG) --early $(POWER_BUILD)/place/place.def || status=1; \
 	wait $$function || status=1; \
 	wait $$metal || status=1; \
 	wait $$grade || status=1; \
-	cat $(BUILD)/eco_function.log $(BUILD)/metal_function.log $(BUILD)/grade_function.log; \
+	wait $$power || status=1; \
+	cat $(BUILD)/eco_function.log $(BUILD)/metal_function.log $(BUILD)/grade_function.log $(BUILD)/power_function.log; \
 	exit $$status
 
 eco-function: eco-sources
@@ -693,17 +800,22 @@ metal-function: metal-sources
 grade-function: grade-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
+power-function: power-sources
+	signoff run $(POWER_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
+
 # sign-off outside CI
-# make signoff rebuilds the databases of every release in order, each the start of the next, and the
-# 1.2 GHz grade, and runs the whole sign-off of both workloads of the newest 1.06 GHz release (1.3) and of
-# the grade (2.0), the project's own scripts on their layouts and their IR views. make signoff-all signs
-# off every release, for a change of a file that an older release reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
-# renews the release's rows of runs/signoff.csv. SIGNOFF_JOBS bounds the cores of each run, since the
-# planted faults each build the bench at once and 17 of them overran 47 GB on 15 cores. make signoff runs
-# releases 1.3 and 2.0 side by side, each at 5 checks at once: a whole run kept about five cores busy
-# while its longest checks (gatesim, mutants, drc and ir, 33 to 44 minutes) ran.
+# make signoff rebuilds the databases of every release in order, each the start of the next, and both
+# layouts of the 1.2 GHz grade, and runs the whole sign-off of both workloads of the newest release of
+# each grade (1.3 and 2.1), the project's own scripts on their layouts and their IR views and power
+# breakdowns. make signoff-all signs off every release, for a change of a file that an older release
+# reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
+# renews the release's rows of runs/signoff.csv. The sign-off runs go one after another, so that no two
+# write that file at once, and a release's own scripts run beside the next release's sign-off.
+# SIGNOFF_JOBS bounds the cores of each run, since the planted faults each build the bench at once and
+# 17 of them overran 47 GB on 15 cores; its longest checks (gatesim, mutants, drc and ir) took 33 to 44
+# minutes each in run 13.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 8
 SPARE_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
 ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final/$(TOP).v CHECK_DEF=$(ECO_BUILD)/final/$(TOP).def CHECK_DB=$(ECO_BUILD)/final/final.odb \
 	CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS=$(ECO_BUILD)/checks
@@ -715,8 +827,8 @@ METAL_CHECKS = CHECK_NETLIST=$(METAL_BUILD)/final/$(TOP).v CHECK_DEF=$(METAL_BUI
 	CHECK_DB=$(METAL_BUILD)/final/final.odb CHAIN_MAP=$(METAL_BUILD)/edit/scan_chains.tsv DESIGN_JSON=$(METAL_DESIGN_JSON) \
 	CHECKS=$(METAL_BUILD)/checks SPARE_DEF=$(METAL_BUILD)/final/$(TOP).def SPARE_USED=$(METAL_BUILD)/edit/spare_map.tsv \
 	MASK_BEFORE=$(SPARE_BUILD)/final/$(TOP).gds MASK_AFTER=$(METAL_BUILD)/final/$(TOP).gds
-.PHONY: grade-ir-views signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
-signoff-inputs: views eco-views spare-views metal-synth metal-views grade-views
+.PHONY: grade-ir-views power-ir-views signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
+signoff-inputs: views eco-views spare-views metal-synth metal-views grade-views power-views
 	@python3 flow/outline_def.py $(METAL_BUILD)/final/$(TOP).def --source "release 1.3" > $(GRADE_BUILD)/outline.def
 	@cmp -s $(GRADE_BUILD)/outline.def $(GRADE_OUTLINE) || { echo "$(GRADE_OUTLINE) does not match the release 1.3 \
 		layout; regenerate it with make grade-outline"; exit 1; }
@@ -729,22 +841,17 @@ signoff-inputs: views eco-views spare-views metal-synth metal-views grade-views
 	@$(MAKE) --no-print-directory check-vias $(METAL_CHECKS)
 
 signoff: signoff-inputs
-	@{ status=0; \
+	@status=0; \
+	signoff run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(POWER_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	{ s=0; $(MAKE) --no-print-directory power-checks || s=1; $(MAKE) --no-print-directory power-ir-views || s=1; exit $$s; } \
+		> $(BUILD)/checks_release21.log 2>&1 & release21=$$!; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory metal-ir-views || status=1; \
-	exit $$status; } > $(BUILD)/signoff_release13.log 2>&1 & release13=$$!; \
-	{ status=0; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(MAKE) --no-print-directory grade-ir-views || status=1; \
-	exit $$status; } > $(BUILD)/signoff_release20.log 2>&1 & release20=$$!; \
-	status=0; \
-	wait $$release13 || status=1; \
-	wait $$release20 || status=1; \
-	cat $(BUILD)/signoff_release13.log $(BUILD)/signoff_release20.log; \
+	wait $$release21 || status=1; \
+	cat $(BUILD)/checks_release21.log; \
 	exit $$status
 
 signoff-all: signoff-inputs
@@ -769,6 +876,10 @@ signoff-all: signoff-inputs
 	signoff run $(GRADE_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-ir-views || status=1; \
+	signoff run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(POWER_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory power-checks || status=1; \
+	$(MAKE) --no-print-directory power-ir-views || status=1; \
 	exit $$status
 
 # the project's own scripts on the layout of release 1.1, with the floorplan and scan check of its
@@ -818,6 +929,13 @@ metal-frozen: metal-views
 grade-ir-views:
 	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-1200-func IR_RUN_SHIFT=build/signoff/$(TOP)-1200-shift \
 		IR_VIEWS_DIR=$(GRADE_BUILD)/views/files/ir
+
+power-ir-views:
+	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-power-func IR_RUN_SHIFT=build/signoff/$(TOP)-power-shift \
+		IR_VIEWS_DIR=$(POWER_BUILD)/views/files/ir
+	@mkdir -p $(POWER_BUILD)/views/files/power
+	@$(MAKE) --no-print-directory power-breakdown
+	@cp $(POWER_BUILD)/power/breakdown_func.txt $(POWER_BUILD)/power/breakdown_shift.txt $(POWER_BUILD)/views/files/power/
 
 metal-ir-views:
 	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-metal-func IR_RUN_SHIFT=build/signoff/$(TOP)-metal-shift \
