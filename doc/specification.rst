@@ -1065,3 +1065,88 @@ Hold cells take 1.39% of cell area by ``make check-hold``, which counts the spar
 Spares are added by the release 1.2 stage and group table between routing and repair: 63 full groups, 1.62% of cell area, every logic cell within 16.51 um of a full group's centre.
 The modes are those of the 1.06 GHz releases with ``clk`` at 833 ps in func, bist and capture; shift stays at 2.5 ns with the four stagger groups.
 The flow's own constraints (``constraints/grade_flow.sdc``) time the register port on ``reg_clk`` as func and bist do and on ``clk`` as capture and shift do, count the zero delay of ``rst_n`` and ``trst_n`` from the clock edge as func and bist do, and cut the combinations that no sign-off mode has, so the flow's worst path is the func worst (+29.9 ps in run 13).
+
+Power recovery
+--------------
+
+Release 2.1 is release 2.0 with the logic's share of the functional power brought down by at least 10% at the same period, outline, pins and pin order, so that it takes release 2.0's place in the chip.
+Its limit is 81.0 mW in the functional workload at SS, with the memories counted at 4.53 mW (2048x39), 5.66 mW (256x256) and 3.43 mW (256x128) each, 52.25 mW together, and 0.2 mW each or more in shift.
+Every other target of release 2.0 holds and is measured as there.
+The breakdown that the measures answer is that of run 14 (``make grade-power-breakdown`` on the release 2.0 layout); ``make power-breakdown`` gives the same tables for release 2.1.
+
+Memory figures
+~~~~~~~~~~~~~~
+
+The sign-off's power check takes each memory's Liberty power in the workload and adds the figure of the power file.
+Release 2.0 added 1.10 mW to each 2048x39 and 2.23 mW to each 256x256 over a Liberty figure of 3.43 mW read in run 12, and nothing to the 256x128, but its final layout reads 3.354 mW for every memory, so the memories counted 4.454, 5.585 and 3.354 mW each, 51.34 mW together, and the logic with the memories' output wires 32.95 mW (run 14).
+Release 2.1 adds 1.18, 2.31 and 0.08 mW (``signoff/power_recovery_func.toml``), so that each memory counts at least 4.53, 5.66 and 3.43 mW, and the 81.0 mW limit leaves the logic at most 28.73 mW, 4.2 mW (12.8%) below release 2.0.
+In shift every memory's Liberty figure (0.41 mW) is above 0.2 mW, and nothing is added.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (release 2.0, functional workload)
+     - mW
+   * - Clock buffers with their wires and sink pins
+     - 7.74
+   * - Functional clock gates (1,309 ICGx3 at SLVT)
+     - 2.43
+   * - Register clock pins, of which the cost lanes' 5,022 flops 4.67
+     - 7.25
+   * - Register data, of which the cost lanes 3.81
+     - 5.32
+   * - Logic of the cost lanes
+     - 6.57
+   * - Logic of the search window, and of every other unit
+     - 1.63 and 1.13
+   * - Memory output wires
+     - 0.86
+   * - Leakage of the logic, in the figures above (SLVT cells 0.995)
+     - 1.13
+
+The search runs 94.7% of the workload's cycles, the propagation passes about 4.7%, and the rest is idle.
+During the search the window, the lanes and the search control work every cycle, the current block and intra cost once a block; during the passes propagation and the output work; the intake takes rows in both, and the BIST and TAP wait throughout.
+The clock gates stop 32.3% of all register cycles, but none of the cost lanes', whose four stages load every cycle.
+A lane's result is kept only when its candidate lies in the frame and the search range: 42% of lane cycles in the workload, the rest being masked candidates at the frame's edges and the fill, turn and idle cycles.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Part that calls for it
+     - Estimated saving
+     - Cost
+   * - Each of the four cost lane stages clocked through a gate of its own, opened by the keep bit of the candidate that it loads (``eco/power_recovery.patch``)
+     - lane clock pins 4.67 mW, the 181 leaf buffers that drive only lane flops 2.20 mW, lane register data 3.81 mW and lane logic 6.57 mW, 58% of whose cycles serve no result
+     - about 2.7 mW of clock pins, 1.3 mW of leaf buffers and 2 to 4 mW of data and logic behind the first stage, less about 0.2 mW for the 24 gates and their copies
+     - 24 gates and 24 keep flops (about 0.2% of cell area); each gate's enable is a flop one cycle ahead; the lanes' flops sit one gate deeper in the tree, as every other gated flop does; no change of latency, ports or registers
+   * - Functional clock gates at LVT, kept where the skew with the derates rises by 3 ps or less and the latest insertion stays within 330 ps
+     - clock gates 2.43 mW, 1.74 mW of it internal power of SLVT cells
+     - 0.97 mW on the release 2.0 database
+     - about 5 ps more insertion and 1 to 10 ps more skew before the clock balance, which the balance takes up; no area change
+   * - Data cells at the slowest threshold that keeps 20 ps of flow setup slack through them, ports' cones aside
+     - leakage of the SLVT cells 0.995 mW and their internal power
+     - about 1.0 mW (1.27 mW at 10 ps on the release 2.0 database)
+     - setup slack of the changed paths down to 20 ps before the repair stage; hold only improves; no area change
+   * - Not taken: clock buffers at LVT
+     - clock buffers 7.74 mW
+     - about 1.1 mW
+     - insertion 353.6 ps and skew 98.8 ps on the release 2.0 database, over both limits
+   * - Not taken: clock gates at a smaller size
+     - clock gates 2.43 mW
+     - 0.19 mW
+     - a move of every gate, for little
+
+The lane gates are ``clock_gate`` wrappers in ``cost_lane``, one level below the stagger gates as every functional gate, with their test enable on ``scan_en`` from the placement stage on, so that every lane flop shifts in its group in shift.
+In capture a lane stage is clocked only when its keep bit was loaded as 1, which the capture mode times as it times every functional gate.
+A keep bit is the search's ``pipe_valid_q`` bit of the lane, registered inside the lane one stage ahead of the stage that it opens, so that the first stage loads exactly the window of a kept candidate and each later stage the result of the one before; a stage that holds keeps its last kept result, which the compare tree masks by the same valid bit as before.
+
+The threshold steps are a stage of their own (``flow/recover.tcl``, with ``flow/recover_clock.tcl`` for the clock gates) between the spares and the repair stage, on the routed layout; a threshold swap keeps the footprint and pins, so no cell moves and no wire changes, and the repair stage then times every mode at both corners, repairs what misses and balances the clock as in release 2.0.
+The gates behind the input ports keep their thresholds, because the repair pads the register port inputs for hold in shift at FF out of the same paths' setup in capture at 333 ps.
+IR drop falls with the functional power and is unchanged in shift, whose lanes shift every group cycle as before.
