@@ -100,10 +100,10 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/stamp
 
 # global and detailed routing, fill
 $(BUILD)/route/stamp: $(BUILD)/cts/cts.odb flow/route.tcl $(SETUP) $(SDC_FILES) FORCE
-	$(call stamp,$(TOOL_VERSIONS))
+	$(call stamp,$(TOOL_VERSIONS)$(if $(ROUTE_HOLD_MARGIN), hold $(ROUTE_HOLD_MARGIN)))
 
 $(BUILD)/route/route.odb: $(BUILD)/route/stamp
-	$(call logged,$(call layout,route,INPUT_DB=$(BUILD)/cts/cts.odb CORNERS="slow fast"),$(BUILD)/route/route.log)
+	$(call logged,$(call layout,route,INPUT_DB=$(BUILD)/cts/cts.odb CORNERS="slow fast"$(if $(ROUTE_HOLD_MARGIN), ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN))),$(BUILD)/route/route.log)
 	@grep -h . $(BUILD)/route/reports/timing_global_route.txt $(BUILD)/route/reports/timing_repaired.txt
 	@grep -E 'Total wire|[Vv]iolations|overflow' $(BUILD)/route/route.log | tail -4
 
@@ -626,7 +626,8 @@ POWER_PATCH := eco/power_recovery.patch
 POWER_DESIGN_JSON := eco/power_design.json
 POWER_SIGNOFF_CONFIG := signoff/$(TOP)_power.toml
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) DESIGN_JSON=$(POWER_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 STAMP_EXTRA="power $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 ROUTE_HOLD_MARGIN=5 \
+	STAMP_EXTRA="power $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(POWER_BUILD)/recover/recover.odb VIEWS_SPARE_MAP=$(POWER_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(POWER_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(POWER_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
@@ -660,17 +661,16 @@ power-synth power-floorplan power-place power-cts power-route power-spares power
 # Only the threshold changes, so that no cell moves and no wire changes. The stage runs on four threads
 # whatever THREADS is, so that its result does not change with it.
 RECOVER_SETUP_MARGIN ?= 20
-RECOVER_SKEW_RISE ?= 3
 RECOVER_INSERTION_BOUND ?= 330
 
 $(BUILD)/recover/stamp: $(BUILD)/spares/spares.odb flow/recover.tcl flow/recover_clock.tcl $(SETUP) $(SDC_FILES) FORCE
-	$(call stamp,$(TOOL_VERSIONS) $(RECOVER_SETUP_MARGIN) $(RECOVER_SKEW_RISE) $(RECOVER_INSERTION_BOUND))
+	$(call stamp,$(TOOL_VERSIONS) $(RECOVER_SETUP_MARGIN) $(RECOVER_INSERTION_BOUND))
 
 $(BUILD)/recover/recover.odb: private override THREADS = 4
 $(BUILD)/recover/recover.odb: $(BUILD)/recover/stamp
 	@rm -rf $(BUILD)/recover/reports
 	$(call logged,$(call layout,recover,INPUT_DB=$(BUILD)/spares/spares.odb CORNERS=slow RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) \
-		RECOVER_SKEW_RISE=$(RECOVER_SKEW_RISE) RECOVER_INSERTION_BOUND=$(RECOVER_INSERTION_BOUND)),$(BUILD)/recover/recover.log)
+		RECOVER_INSERTION_BOUND=$(RECOVER_INSERTION_BOUND)),$(BUILD)/recover/recover.log)
 	@cat $(BUILD)/recover/reports/recover.txt
 
 # power of a final layout by class, unit and threshold voltage, for each workload

@@ -1122,14 +1122,14 @@ Measures
      - Part that calls for it
      - Estimated saving
      - Cost
-   * - Each of the four cost lane stages clocked through a gate of its own, opened by the keep bit of the candidate that it loads (``eco/power_recovery.patch``)
+   * - Each of the four cost lane stages of all six lanes clocked through a gate of its own, opened when some lane keeps the candidate that the stage loads (``eco/power_recovery.patch``)
      - lane clock pins 4.67 mW, the 181 leaf buffers that drive only lane flops 2.20 mW, lane register data 3.81 mW and lane logic 6.57 mW, 58% of whose cycles serve no result
-     - about 2.7 mW of clock pins, 1.3 mW of leaf buffers and 2 to 4 mW of data and logic behind the first stage, less about 0.2 mW for the 24 gates and their copies
-     - 24 gates and 24 keep flops (about 0.2% of cell area); each gate's enable is a flop one cycle ahead; the lanes' flops sit one gate deeper in the tree, as every other gated flop does; no change of latency, ports or registers
-   * - Functional clock gates at LVT, kept where the skew with the derates rises by 3 ps or less and the latest insertion stays within 330 ps
+     - about 2.7 mW of clock pins, 1.3 mW of leaf buffers and 2 to 4 mW of data and logic behind the first stage, less what a stage loads for a masked lane beside a kept one and the gates themselves
+     - four gates and four keep flops; each gate's enable is a flop; the lanes' flops sit one gate deeper in the tree, as every other gated flop does, and the tree below the gates needs buffers of its own; no change of latency, ports or registers
+   * - Functional clock gates at LVT, kept where no sink then arrives later than the latest did and the skew does not rise
      - clock gates 2.43 mW, 1.74 mW of it internal power of SLVT cells
      - 0.97 mW on the release 2.0 database
-     - about 5 ps more insertion and 1 to 10 ps more skew before the clock balance, which the balance takes up; no area change
+     - about 5 ps more insertion and up to 10 ps more skew before the clock balance on the release 2.0 database; no area change
    * - Data cells at the slowest threshold that keeps 20 ps of flow setup slack through them, ports' cones aside
      - leakage of the SLVT cells 0.995 mW and their internal power
      - about 1.0 mW (1.27 mW at 10 ps on the release 2.0 database)
@@ -1143,9 +1143,11 @@ Measures
      - 0.19 mW
      - a move of every gate, for little
 
-The lane gates are ``clock_gate`` wrappers in ``cost_lane``, one level below the stagger gates as every functional gate, with their test enable on ``scan_en`` from the placement stage on, so that every lane flop shifts in its group in shift.
+The lane gates are ``clock_gate`` wrappers in ``search_control``, one per stage, one level below the stagger gates as every functional gate, with their test enable on ``scan_en`` from the placement stage on, so that every lane flop shifts in its group in shift.
 In capture a lane stage is clocked only when its keep bit was loaded as 1, which the capture mode times as it times every functional gate.
-A keep bit is the search's ``pipe_valid_q`` bit of the lane, registered inside the lane one stage ahead of the stage that it opens, so that the first stage loads exactly the window of a kept candidate and each later stage the result of the one before; a stage that holds keeps its last kept result, which the compare tree masks by the same valid bit as before.
+Keep bit k is the OR of the lanes' ``pipe_valid_q`` bits, registered one stage ahead of the stage that it opens, so that the first stage loads exactly the windows of the command whose candidate some lane keeps and each later stage the result of the one before.
+A lane that is masked beside a kept one loads a result that the compare tree masks by its own valid bit as before, and a stage that holds keeps its last result, which reaches the compare tree only behind a valid bit of 0.
+One gate per stage serves the six lanes, in place of one per lane stage, to keep the gates and the tree below them small: a first layout with 24 lane gates (96 with their copies per scan group) had 368 more clock buffers and 2,026 more hold buffers, most on scan inputs, than release 2.0, and 54.96% utilization against at most 54.5% (run 15). The cost is the few strips at a frame's edge where some lanes of a strip are masked and others kept.
 
 The threshold steps are a stage of their own (``flow/recover.tcl``, with ``flow/recover_clock.tcl`` for the clock gates) between the spares and the repair stage, on the routed layout; a threshold swap keeps the footprint and pins, so no cell moves and no wire changes, and the repair stage then times every mode at both corners, repairs what misses and balances the clock as in release 2.0.
 The gates behind the input ports keep their thresholds, because the repair pads the register port inputs for hold in shift at FF out of the same paths' setup in capture at 333 ps.

@@ -132,15 +132,15 @@ proc data_cell {inst} {
     return 1
 }
 
-# gates behind the input ports
-# Port paths keep their thresholds: the repair stage pads the register port inputs for hold in shift at
-# FF, and that padding comes out of the same paths' setup in capture at 333 ps. Threshold swaps there left
+# gates behind the register port inputs
+# These keep their thresholds: the repair stage pads the register port inputs for hold in shift at FF,
+# and that padding comes out of the same paths' setup in capture at 333 ps. Threshold swaps there left
 # capture with 1.9 ps after the repair (run 15).
 set port_cone {}
-set clock_ports {clk reg_clk tck}
 set frontier {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_ports && [$bterm getNet] ne "NULL"} {
+    if {[$bterm getIoType] eq "INPUT" && [string match reg_* [$bterm getName]] && [$bterm getName] ne "reg_clk" \
+            && [$bterm getNet] ne "NULL"} {
         lappend frontier [$bterm getNet]
     }
 }
@@ -224,7 +224,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $stage_dir/data.txt w]
-puts $report [format "threshold by slack: %d of %d candidate cells changed, setup margin %s ps (flow constraints, slow corner); %d gates behind input ports left as they were" \
+puts $report [format "threshold by slack: %d of %d candidate cells changed, setup margin %s ps (flow constraints, slow corner); %d gates behind the register port inputs left as they were" \
     [llength $changed] [llength $candidates] $margin [dict size $port_cone]]
 puts $report [format "worst setup of the flow constraints at SS %.1f -> %.1f ps; hold is left to the repair stage" $start_setup $end_setup]
 foreach vt {SL L R} {

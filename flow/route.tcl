@@ -18,13 +18,15 @@ report_tns -min -digits 1 >> $reports/timing_global_route.txt
 
 # repair on global routes
 # Extraction has read up to 5 ps less hold at the fast corner than global routes, and the slow corner
-# setup has moved by as much, so both keep 10 ps.
+# setup has moved by as much, so both keep 10 ps. ROUTE_HOLD_MARGIN lowers the hold margin where hold
+# padding would crowd the rows, and the repair stage then pads on extracted wires what still misses.
+set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 10}]
 repair_design
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 repair_design
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 report_worst_slack -max -digits 1 > $reports/timing_repaired.txt
 report_tns -max -digits 1 >> $reports/timing_repaired.txt
