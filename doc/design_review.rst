@@ -433,3 +433,50 @@ The findings G1 to G8 follow; the layout of run 13 that they led to is a later o
      - The trunk counts (351 nets, 2,841 of 2,841 segments tapered), the hold share and the SLVT baseline could not be reproduced: the reviewer counted 342 trunk nets and 2,740 of 2,756 tapered segments, 1.49 to 1.56% of hold cells, and 15.1% SLVT is the grade's own first layout.
      - The specification says what it counts (nets with the rule, wire segments with two points) and gives the hold share of ``make check-hold`` with the spares' delay cells, and the SLVT share of release 1.3 beside the grade's.
      - Specification, "Clock tree" and "Floorplan, hold, spares and modes"; run 13.
+
+Power recovery
+--------------
+
+Release 2.1's section of the specification ("Power recovery") was given to a reviewer who had no part in it, with the requirements, the RTL patch, the flow scripts and the first complete layout of the plan (one lane gate per lane stage).
+The reviewer worked the cases through the RTL and that layout, and read its sign-off power run.
+The findings P1 to P6 follow, with the fix that was taken and what covers it; the layout of run 15 is a later one than the layout reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The layout had 54.96% utilization against at most 54.5%: cell area grew by 202 um2 (112 lane gate instances with their copies per scan group, 368 more clock buffers under them, 2,059 more hold cells), where the plan estimated about 0.2%. Chains follow the placement path, so neighbouring lane flops sat under different gate copies; links from one lane flop to the next with more than 8 ps of clock difference at FF went from 0 to 122, and their scan inputs took hold padding (lane scan inputs behind a hold cell from 225 to 1,315).
+     - One gate per lane stage for all six lanes in place of one per lane stage; hold padded to 0 ps on global routes and to 5 ps on extracted wires for release 2.1 (``ROUTE_HOLD_MARGIN``); spare groups on a 15 um lattice in place of 14 um, within the release 1.2 reach rule. The cost in the specification is stated from the layout.
+     - ``make power-checks`` (utilization, hold share, spares) on run 15's layout.
+   * - P2
+     - medium
+     - The clock gates at LVT took all 1,358 gates back on that layout, because the skew rose by 5.5 ps against 3 ps allowed, so the measure saved nothing; on release 2.0 the same rule would also have taken them back (+9.3 ps).
+     - Every gate is given LVT, and a gate goes back to SLVT where one of its sinks then arrives later than the latest did; the whole step is kept only where the skew does not rise.
+     - ``build/v2.1/recover/reports/recover.txt`` (gates kept, skew before and after); the gate class of ``make power-breakdown``.
+   * - P3
+     - medium
+     - Three estimates did not hold on the layout: the clock buffers as a class rose by 0.02 mW (estimate 1.3 mW less), the logic's leakage fell by 0.15 mW (estimate about 1.0 mW for the thresholds), and the gates rose by 0.33 mW (estimate 0.2 mW). The limit was met by the lane registers and logic alone (26.52 mW of logic, 78.83 mW).
+     - The specification and run 15 state each measure's saving from the breakdown of the layout, and name the lane gating as the measure that carries the limit.
+     - ``make power-breakdown`` on run 15's layout.
+   * - P4
+     - low
+     - With the additions of 1.18, 2.31 and 0.08 mW the memories count 52.30 mW, not 52.25 mW, so the logic's bound is 28.70 mW, 4.25 mW (12.9%) below release 2.0, and each 1 mW more of memory Liberty power takes 12 mW off it.
+     - The figures are corrected in the specification.
+     - The memories line of ``make power-breakdown``.
+   * - P5
+     - low
+     - Release 2.0 counted the memories 0.76 mW below the specification's figures scaled to 1.2 GHz (51.34 against 52.10 mW), so its 84.29 mW and 1.99% IR drop rest on less memory power than stated, and its logic was 32.95 mW, not the 32.04 mW that the derivation of the 81.0 mW limit takes.
+     - The specification and the release notes state it; release 2.0 is left as signed off, and release 2.1 counts the memories at or above the figures.
+     - Specification, "Power recovery"; release notes, release 2.0.
+   * - P6
+     - low
+     - The threshold step checked setup alone: it slowed 13 hold cells to RVT, which made 11 slew violations that the repair stage then mended by taking the same cells to SLVT, and it ended at 18.2 ps of flow setup slack against its 20 ps margin, because a later swap can take slack from a path through a cell changed before.
+     - Hold cells keep their threshold. The step's result is timed by the repair stage in every mode at both corners, which repairs what misses; the margin is a target of the step, not a bound on its result.
+     - The "before" table of ``build/v2.1/eco/reports/eco.txt`` (slew, capacitance and setup in every mode).

@@ -1079,7 +1079,8 @@ Memory figures
 
 The sign-off's power check takes each memory's Liberty power in the workload and adds the figure of the power file.
 Release 2.0 added 1.10 mW to each 2048x39 and 2.23 mW to each 256x256 over a Liberty figure of 3.43 mW read in run 12, and nothing to the 256x128, but its final layout reads 3.354 mW for every memory, so the memories counted 4.454, 5.585 and 3.354 mW each, 51.34 mW together, and the logic with the memories' output wires 32.95 mW (run 14).
-Release 2.1 adds 1.18, 2.31 and 0.08 mW (``signoff/power_recovery_func.toml``), so that each memory counts at least 4.53, 5.66 and 3.43 mW, and the 81.0 mW limit leaves the logic at most 28.73 mW, 4.2 mW (12.8%) below release 2.0.
+Release 2.1 adds 1.18, 2.31 and 0.08 mW (``signoff/power_recovery_func.toml``), so that each memory counts 4.534, 5.664 and 3.434 mW, 52.30 mW together, and the 81.0 mW limit leaves the logic with the memories' output wires at most 28.70 mW, 4.25 mW (12.9%) below release 2.0.
+The limit was set from a logic share of 32.04 mW at the memories' nominal figures; with release 2.0's memories counted as its power file counted them (51.34 mW), its logic took 32.95 mW, and 10% of that is 3.3 mW, so the limit asks a little more than 10% of the logic as release 2.0 measured it.
 In shift every memory's Liberty figure (0.41 mW) is above 0.2 mW, and nothing is added.
 
 Where the power goes

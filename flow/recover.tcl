@@ -97,15 +97,15 @@ proc slower {master} {
 }
 
 # data cells that may change
-# Clock buffers, clock gates, flops, the clock and reset control and dont_touch cells (spares, memory
-# clock buffers) keep their threshold. So does any cell that drives a clock pin.
+# Clock buffers, clock gates, flops, hold delay cells, the clock and reset control and dont_touch cells
+# (spares, memory clock buffers) keep their threshold. So does any cell that drives a clock pin.
 proc data_cell {inst} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [$inst isBlock] || [[$inst getMaster] isFiller]} {
         return 0
     }
-    foreach pattern {ICG* SDF* DFF* DHL* DLL* TAP* DECAP* FILLER*} {
+    foreach pattern {ICG* SDF* DFF* DHL* DLL* HB* TAP* DECAP* FILLER*} {
         if {[string match $pattern $master]} {
             return 0
         }
