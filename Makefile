@@ -632,7 +632,7 @@ POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) DESIGN_JSON=$(POW
 	IMAGE_INPUTS=$(POWER_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(POWER_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
 
-.PHONY: power-sources power-synth power-floorplan power-place power-cts power-route power-spares power-recover power-repair power-final power-views
+.PHONY: power-sources power-synth power-floorplan power-place power-cts power-route power-spares power-recover power-repair power-final power-views power-equivalence
 power-sources: $(POWER_SRC)/applied
 
 $(POWER_SRC)/stamp: $(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH) $(wildcard $(POWER_PATCH)) $(ECO_SOURCES) \
@@ -653,7 +653,7 @@ $(POWER_SRC)/applied: $(POWER_SRC)/stamp
 	@for fault in eco/metal_faults/*.patch; do sed 's|build/v1\.3/src/|build/v2.1/src/|g' $$fault > $(POWER_BUILD)/faults/$$(basename $$fault); done
 	@cp $< $@
 
-power-synth power-floorplan power-place power-cts power-route power-spares power-recover power-repair power-final power-views: \
+power-synth power-floorplan power-place power-cts power-route power-spares power-recover power-repair power-final power-views power-equivalence: \
 		power-%: $(POWER_SRC)/applied
 	@$(POWER_MAKE) $(patsubst recover,$(POWER_BUILD)/recover/recover.odb,$(patsubst spares,$(POWER_BUILD)/spares/spares.odb,$(patsubst repair,eco,$*)))
 

@@ -183,6 +183,36 @@ The bumps of the block stay on M8 and M9 at a 50 um pitch, so the chip's bump pl
 The functional workload draws 84.3 mW at SS in place of 74.7 mW (run 13), since the memories' and the logic's switching power scale with the clock, and the chip's supply budget must take that for each engine of this grade.
 The shift workload draws 12.7 mW, against 12.3 mW at 1.06 GHz.
 
+
+Release 2.1 views
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0's function and period at lower power (specification, section "Power recovery"), laid out anew from synthesis in the same outline, memory places, pins, pin layers and pin order, so that it takes release 2.0's place in the chip; its sign-off holds ports, pins, pin order and outline to the release 2.0 final DEF.
+``make power-views`` writes its views, with the same file names, into ``v2.1/views/files`` in the build folder, and ``make power-ir-views`` adds its IR drop and the power breakdown of both workloads (``power/breakdown_func.txt``, ``power/breakdown_shift.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change from release 2.0
+   * - ``lookahead.lef``
+     - none in the outline, the signal pins and their layers, or the power pins on M9; the obstructions follow the new layout
+   * - ``lookahead.gds``, ``lookahead.v``, ``lookahead_slow.spef``, ``lookahead_fast.spef``
+     - a new layout of the patched RTL (``eco/power_recovery.patch``), with its own clock tree and spares
+   * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
+     - written from the release 2.1 layout at 833 ps; the chip must time the block against these, since the clock arrivals (clk insertion up to 287.3 ps and skew 68.2 ps, run 15) and every arc differ from release 2.0, and most cells are now RVT
+   * - ``lookahead_func.sdc``, ``lookahead_bist.sdc``, ``lookahead_capture.sdc``, ``lookahead_shift.sdc``
+     - the same constraints as release 2.0
+   * - ``lookahead_scan_chains.tsv``
+     - new chains of 698 to 699 flops (11,183 in 16 chains), traced from the release 2.1 database; the scan ports, groups and stagger order are those of release 2.0
+   * - ``lookahead_spares.tsv``
+     - new spare map: 57 groups on a 15 um lattice (63 on 14 um in release 2.0), none used, every logic cell within 18.19 um of a full group
+   * - ``ir/``, ``power/``
+     - the drop of both workloads on the release 2.1 layout, and the power of each by class, unit and threshold voltage
+
+The bumps stay on M8 and M9 at a 50 um pitch.
+The functional workload draws 76.4 mW at SS in place of 84.3 mW (run 15, with the memories counted at 52.30 mW in place of 51.34 mW), so the chip's supply budget for each engine of this grade falls by that much; the shift workload's figure was not measured in run 15.
+
 Outline
 -------
 

@@ -3,7 +3,7 @@ Release notes
 
 The lookahead block is released in two grades of one function.
 Releases 1.0 to 1.3 run at 1.06 GHz (943 ps), and each release after 1.0 is a change of the final database of the one before it.
-Release 2.0 is a 1.2 GHz grade (833 ps), laid out anew from synthesis in the outline and pins of release 1.3.
+Release 2.0 is a 1.2 GHz grade (833 ps), laid out anew from synthesis in the outline and pins of release 1.3, and release 2.1 is the same grade at lower power in the outline and pins of release 2.0.
 The routed block is 248.56 x 194.40 um (48,320 um2).
 
 The following work is closed: the specification, interface, integration notes and review tables, the reference model, the RTL at six lanes (frozen, with the release 1.1 change as a patch), the self-checking bench with every review case, planted fault and mutant survivor answered, constraints for the four modes, the flow to a routed GDS with a repair stage and 0 router violations, the release 1.1 change, the release 1.2 spares and the release 1.3 metal-only change as stages on the database before them, the 1.2 GHz grade as a layout of its own in the release 1.3 outline and pins, the hand-off views of each release with the IR results of both workloads, and the whole sign-off of each release.
@@ -335,6 +335,68 @@ Figures are from run 11 (``make signoff`` at 7b9d2d6, from a clean checkout with
      - sign-off ir
 
 ``make metal-views`` writes the release 1.3 views into ``build/v1.3/views/files``, with the new chain map and the spare map with a field for the used spares, and ``make signoff`` adds their IR results.
+
+Release 2.1
+-----------
+
+Release 2.1 is the release 2.0 function and period at lower power, laid out anew from synthesis in the same outline, pins and pin order (specification, section "Power recovery", sign-off ``signoff/lookahead_power.toml``).
+Its RTL adds ``eco/power_recovery.patch`` to the three patches of release 2.0, which clocks each cost lane stage through a gate that opens only when some lane keeps the candidate that the stage loads; the locked bench, model and cases pass on it, with coverage and both mutant draws at least as good as release 2.0's (``tb/README.rst``).
+Its layout is built by the grade's stages in ``build/v2.1``, with a threshold stage between the spares and the repair stage, hold padded on extracted wires only, and spare groups on a 15 um lattice (run 15).
+The breakdown of release 2.0's power that chose the measures is run 14.
+
+Release 2.1 is not signed off.
+The whole sign-off of the functional workload from the working checkout (run 15) passed 29 of 30 checks at 76.44 mW against the limit of 81.0 mW, with setup +12.4 ps and hold +3.0 ps; seven planted faults did not build there because the disk was full, and the shift workload's run stopped on the same full disk (``signoff/pending``).
+``make signoff`` from a clean checkout, ``signoff run --release`` of both workloads, the shift workload's IR drop and the power breakdown of both workloads are still to be run.
+
+Release 2.0's power file counted the memories at 4.454, 5.585 and 3.354 mW each (51.34 mW), because its additions were derived from a Liberty figure of 3.43 mW read in run 12 while its final layout reads 3.354 mW; that is 0.76 mW below the specification's figures scaled to 1.2 GHz, so its 84.29 mW and 1.99% IR drop rest on that much less memory power (design review, P5). Release 2.1 counts each memory at or above the figures (52.30 mW).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 2.1 (run 15)
+   * - Functional power at SS
+     - 81.0 mW, memories at 4.53, 5.66 and 3.43 mW each
+     - 76.44 mW (memories 52.30 mW, logic 24.14 mW)
+   * - Setup and hold, func at SS and FF with 5% OCV
+     - met
+     - setup +12.4 ps, hold +3.0 ps (the other modes not signed off in run 15)
+   * - clk insertion delay and skew, func and shift
+     - 350 ps, 80 ps
+     - 287.3 ps, 68.2 ps
+   * - SLVT share of cells
+     - 28%
+     - 5.37%
+   * - Hold buffers
+     - 8% of cell area
+     - 1.99%
+   * - Standard-cell utilization
+     - 53% within 1.5 points
+     - 54.43%
+   * - Static IR drop, functional workload
+     - 2.4% per rail
+     - passed in the sign-off of run 15
+   * - Static IR drop, shift workload
+     - 2.4% per rail
+     - not run
+   * - Chain flush test, reset known, memory BIST
+     - pass
+     - pass (16 chains of 698 to 699 flops)
+   * - Spares: reach to a full group, share of cell area
+     - 20 um, 2%
+     - 18.19 um, 1.45%
+   * - Ports, pins, pin order and outline of release 2.0
+     - unchanged
+     - unchanged (frozen check passed)
+   * - Bench, coverage, mutants
+     - pass, 90%, 85% and 70%
+     - pass, 99.32% lines and 97.13% branches, 30 of 30 and 19 of 20 (seed 2: 30 of 30 and 17 of 20)
+
+The standard-cell utilization is 54.43%, and ``runs/layout-2.1.png`` shows the layout.
 
 Release 2.0
 -----------

@@ -1153,3 +1153,14 @@ One gate per stage serves the six lanes, in place of one per lane stage, to keep
 The threshold steps are a stage of their own (``flow/recover.tcl``, with ``flow/recover_clock.tcl`` for the clock gates) between the spares and the repair stage, on the routed layout; a threshold swap keeps the footprint and pins, so no cell moves and no wire changes, and the repair stage then times every mode at both corners, repairs what misses and balances the clock as in release 2.0.
 The gates behind the input ports keep their thresholds, because the repair pads the register port inputs for hold in shift at FF out of the same paths' setup in capture at 333 ps.
 IR drop falls with the functional power and is unchanged in shift, whose lanes shift every group cycle as before.
+
+Result
+~~~~~~
+
+Run 15 gives the layout of release 2.1: 76.44 mW in the functional workload at SS by the sign-off's power check, with the memories counted at 52.30 mW, so the logic with the memories' output wires takes 24.14 mW, 8.81 mW (26.7%) below release 2.0.
+The lane gating carries the limit: on an earlier layout with a gate per lane stage and the data thresholds changed, but every clock gate left at SLVT, the sign-off read 78.83 mW.
+1,247 of 1,278 clock gates stayed at LVT with the skew falling from 69.3 to 65.7 ps before the balance, and 13,611 data cells took a slower threshold, which leaves 5.37% of cells at SLVT (16.78% in release 2.0).
+The cost is in area: utilization is 54.43% against 53.80%, from more hold cells on the scan inputs of the gated lanes and the tree below the lane gates, within the limit of 54.5% only with hold padded on extracted wires and the spare groups 15 um apart.
+Setup in func at SS is +12.4 ps and hold +3.0 ps by the sign-off (run 15), against +35.1 and +2.8 ps in release 2.0, because the threshold step spends the setup slack that release 2.0 left.
+The breakdown of the new layout by class, the shift workload and its IR drop were not measured in run 15.
+

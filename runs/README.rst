@@ -149,6 +149,26 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,337
+   * - `14 <14-power-breakdown.rst>`_
+     - 6addf4a
+     - release 2.0's functional power broken down by class, unit and threshold, with trials on its database; no new layout
+     - 46,864
+     - +35.1
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 9,337
+   * - `15 <15-power-recovery.rst>`_
+     - 5a86c2c
+     - release 2.1: lane stages behind clock gates, thresholds by slack; sign-off of func 29 of 30 checks (the planted faults did not build on a full disk), shift not finished
+     - 47,146
+     - +12.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 9,447
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.

@@ -139,6 +139,26 @@ lookahead-metal-shift,setup_slack_ns,0.005208
 lookahead-metal-shift,synth_cells,47900
 lookahead-metal-shift,timed_endpoints,114854
 lookahead-metal-shift,wire_length_um,627456
+lookahead-power-func,bench_block_cycles,372
+lookahead-power-func,bench_cycles,133030
+lookahead-power-func,bench_lanes,6
+lookahead-power-func,bench_propagate_cycles,8
+lookahead-power-func,bench_shift_from_ns,36
+lookahead-power-func,bench_shift_to_ns,3693
+lookahead-power-func,block_lane_cycles,2232
+lookahead-power-func,cell_area_um2,9447.29
+lookahead-power-func,core_area_um2,46425.5
+lookahead-power-func,die_area_um2,48320.5
+lookahead-power-func,excepted_endpoints,4708
+lookahead-power-func,exceptions,18
+lookahead-power-func,hold_slack_ns,0.003026
+lookahead-power-func,max_delays_ns,0.833
+lookahead-power-func,period_ns,0.833
+lookahead-power-func,power_mw,76.4431
+lookahead-power-func,setup_slack_ns,0.012372
+lookahead-power-func,synth_cells,47146
+lookahead-power-func,timed_endpoints,115341
+lookahead-power-func,wire_length_um,625790
 lookahead-shift,bench_block_cycles,372
 lookahead-shift,bench_cycles,132997
 lookahead-shift,bench_lanes,6
