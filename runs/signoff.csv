@@ -159,6 +159,26 @@ lookahead-power-func,setup_slack_ns,0.012372
 lookahead-power-func,synth_cells,47146
 lookahead-power-func,timed_endpoints,115341
 lookahead-power-func,wire_length_um,625790
+lookahead-power-shift,bench_block_cycles,372
+lookahead-power-shift,bench_cycles,133030
+lookahead-power-shift,bench_lanes,6
+lookahead-power-shift,bench_propagate_cycles,8
+lookahead-power-shift,bench_shift_from_ns,36
+lookahead-power-shift,bench_shift_to_ns,3693
+lookahead-power-shift,block_lane_cycles,2232
+lookahead-power-shift,cell_area_um2,9447.29
+lookahead-power-shift,core_area_um2,46425.5
+lookahead-power-shift,die_area_um2,48320.5
+lookahead-power-shift,excepted_endpoints,4708
+lookahead-power-shift,exceptions,18
+lookahead-power-shift,hold_slack_ns,0.003026
+lookahead-power-shift,max_delays_ns,0.833
+lookahead-power-shift,period_ns,0.833
+lookahead-power-shift,power_mw,11.9495
+lookahead-power-shift,setup_slack_ns,0.012372
+lookahead-power-shift,synth_cells,47146
+lookahead-power-shift,timed_endpoints,115341
+lookahead-power-shift,wire_length_um,625790
 lookahead-shift,bench_block_cycles,372
 lookahead-shift,bench_cycles,132997
 lookahead-shift,bench_lanes,6
