@@ -200,7 +200,7 @@ Release 2.1 is release 2.0's function and period at lower power (specification, 
    * - ``lookahead.gds``, ``lookahead.v``, ``lookahead_slow.spef``, ``lookahead_fast.spef``
      - a new layout of the patched RTL (``eco/power_recovery.patch``), with its own clock tree and spares
    * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
-     - written from the release 2.1 layout at 833 ps; the chip must time the block against these, since the clock arrivals (clk insertion up to 287.3 ps and skew 68.2 ps, run 15) and every arc differ from release 2.0, and most cells are now RVT
+     - written from the release 2.1 layout at 833 ps; the chip must time the block against these, since the clock arrivals (clk insertion up to 287.3 ps and skew 68.2 ps, runs 15 and 16) and every arc differ from release 2.0, and most cells are now RVT
    * - ``lookahead_func.sdc``, ``lookahead_bist.sdc``, ``lookahead_capture.sdc``, ``lookahead_shift.sdc``
      - the same constraints as release 2.0
    * - ``lookahead_scan_chains.tsv``
@@ -211,7 +211,7 @@ Release 2.1 is release 2.0's function and period at lower power (specification, 
      - the drop of both workloads on the release 2.1 layout, and the power of each by class, unit and threshold voltage
 
 The bumps stay on M8 and M9 at a 50 um pitch.
-The functional workload draws 76.4 mW at SS in place of 84.3 mW (run 15, with the memories counted at 52.30 mW in place of 51.34 mW), so the chip's supply budget for each engine of this grade falls by that much; the shift workload's figure was not measured in run 15.
+The functional workload draws 76.4 mW at SS in place of 84.3 mW (runs 15 and 16, with the memories counted at 52.30 mW in place of 51.34 mW), and the shift workload 11.95 mW in place of 12.73 mW (run 16), so the chip's supply budget for each engine of this grade falls by that much. The block's own IR drop is at most 1.81% of the supply in func (VDD; VSS 1.35%) and 0.32% in shift (VSS), which leaves the chip 0.74% of the 3% budget at 1.25 x power on VDD in func (``ir/ir_func.txt``).
 
 Outline
 -------

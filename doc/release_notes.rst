@@ -344,9 +344,9 @@ Its RTL adds ``eco/power_recovery.patch`` to the three patches of release 2.0, w
 Its layout is built by the grade's stages in ``build/v2.1``, with a threshold stage between the spares and the repair stage, hold padded on extracted wires only, and spare groups on a 15 um lattice (run 15).
 The breakdown of release 2.0's power that chose the measures is run 14.
 
-Release 2.1 is not signed off.
-The whole sign-off of the functional workload from the working checkout (run 15) passed 29 of 30 checks at 76.44 mW against the limit of 81.0 mW, with setup +12.4 ps and hold +3.0 ps; seven planted faults did not build there because the disk was full, and the shift workload's run stopped on the same full disk (``signoff/pending``).
-``make signoff`` from a clean checkout, ``signoff run --release`` of both workloads, the shift workload's IR drop and the power breakdown of both workloads are still to be run.
+From a clean checkout of 3793032 with ``build/`` empty, the layouts of every release were built (the same routed DEFs for 1.0 to 1.3, final DEF a4c63aef for 2.0 and d99159e7 for 2.1, as in run 15), and ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for lookahead-power-func, lookahead-power-shift, lookahead-metal-func and lookahead-metal-shift (30 checks each), with ``make power-checks`` and ``make metal-checks`` passing and the IR views and power breakdown of release 2.1 written, and ``runs/signoff.csv`` was recorded from that run (run 16).
+Release 2.1 is commit eebf135, which adds that run's lookahead-power-shift rows to 3793032 and changes no file that the layout reads, so the layout is the same.
+Beside the lock and on that layout, ``signoff run --release`` gave SIGNOFF PASS for lookahead-power-func (31 checks, at 3793032, which holds its rows) and lookahead-power-shift (31 checks, at eebf135), run one after the other (run 16, section "Release runs"), so release 2.1 is signed off for both workloads.
 
 Release 2.0's power file counted the memories at 4.454, 5.585 and 3.354 mW each (51.34 mW), because its additions were derived from a Liberty figure of 3.43 mW read in run 12 while its final layout reads 3.354 mW; that is 0.76 mW below the specification's figures scaled to 1.2 GHz, so its 84.29 mW and 1.99% IR drop rest on that much less memory power (design review, P5). Release 2.1 counts each memory at or above the figures (52.30 mW).
 
@@ -358,13 +358,22 @@ Targets
 
    * - Target
      - Limit
-     - Release 2.1 (run 15)
+     - Release 2.1 (run 16)
    * - Functional power at SS
      - 81.0 mW, memories at 4.53, 5.66 and 3.43 mW each
      - 76.44 mW (memories 52.30 mW, logic 24.14 mW)
-   * - Setup and hold, func at SS and FF with 5% OCV
+   * - Shift workload power at SS
+     - none
+     - 11.95 mW (memories 4.92 mW)
+   * - Search and propagation throughput
+     - 2,400 lane-cycles, 8 cycles a block
+     - 372 x 6 = 2,232, 8
+   * - Cells after synthesis, cell area
+     - 96,000 cells
+     - 47,146, 9,447 um2
+   * - Setup and hold, four modes, SS and FF with 5% OCV
      - met
-     - setup +12.4 ps, hold +3.0 ps (the other modes not signed off in run 15)
+     - setup +12.4 ps, hold +3.0 ps, worst of every mode, in both workloads' sign-off
    * - clk insertion delay and skew, func and shift
      - 350 ps, 80 ps
      - 287.3 ps, 68.2 ps
@@ -379,10 +388,10 @@ Targets
      - 54.43%
    * - Static IR drop, functional workload
      - 2.4% per rail
-     - passed in the sign-off of run 15
+     - VDD 1.81%, VSS 1.35% at 76.4 mW
    * - Static IR drop, shift workload
      - 2.4% per rail
-     - not run
+     - VDD 0.27%, VSS 0.32% at 11.9 mW
    * - Chain flush test, reset known, memory BIST
      - pass
      - pass (16 chains of 698 to 699 flops)

@@ -1161,6 +1161,7 @@ Run 15 gives the layout of release 2.1: 76.44 mW in the functional workload at S
 The lane gating carries the limit: on an earlier layout with a gate per lane stage and the data thresholds changed, but every clock gate left at SLVT, the sign-off read 78.83 mW.
 1,247 of 1,278 clock gates stayed at LVT with the skew falling from 69.3 to 65.7 ps before the balance, and 13,611 data cells took a slower threshold, which leaves 5.37% of cells at SLVT (16.78% in release 2.0).
 The cost is in area: utilization is 54.43% against 53.80%, from more hold cells on the scan inputs of the gated lanes and the tree below the lane gates, within the limit of 54.5% only with hold padded on extracted wires and the spare groups 15 um apart.
-Setup in func at SS is +12.4 ps and hold +3.0 ps by the sign-off (run 15), against +35.1 and +2.8 ps in release 2.0, because the threshold step spends the setup slack that release 2.0 left.
-The breakdown of the new layout by class, the shift workload and its IR drop were not measured in run 15.
+Setup at SS is +12.4 ps and hold +3.0 ps by the sign-off, worst of every mode (runs 15 and 16), against +35.1 and +2.8 ps in release 2.0, because the threshold step spends the setup slack that release 2.0 left.
+Run 16 signs that layout off in both workloads from a clean checkout and breaks it down by class against release 2.0: in func the clock network takes 12.66 mW (17.45 mW in release 2.0), the register data 3.87 mW (5.32), the cost lanes' logic 4.40 mW (6.57) and the logic's leakage 0.47 mW (1.13), and the clock gates stop 54.9% of the lanes' register cycles (none in release 2.0).
+The shift workload draws 11.95 mW (12.73 mW in release 2.0), and the IR drop is at most 1.81% of the supply in func and 0.32% in shift.
 

@@ -169,6 +169,16 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,447
+   * - `16 <16-power-signoff.rst>`_
+     - 3793032
+     - release 2.1, the layout of run 15: make signoff from a clean checkout (both workloads of releases 2.1 and 1.3), release runs, power by class before and after
+     - 47,146
+     - +12.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 9,447
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
