@@ -26,7 +26,7 @@ The routed DEFs of releases 1.0 to 1.3 are 1e49bf93, d599dd28, a3441971 and 6cf0
    SIGNOFF PASS lookahead-metal-func: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS lookahead-metal-shift: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The worst setup (+12.4 ps, ``u_search_control.fs_wr_index[5]`` to the write enable of ``u_accumulator_1``'s memory, func at SS) and hold (+3.0 ps) are those of run 15, and the release 1.3 figures equal run 11's, so its rows of ``runs/signoff.csv`` did not change.
+The worst setup (+12.4 ps, ``u_search_control.fs_wr_index[5]`` to the write enable of ``u_accumulator_1``'s memory, func at SS) and hold (+3.0 ps) are those of run 15, and the release 1.3 rows of ``runs/signoff.csv`` came out unchanged, with the figures of run 11.
 
 The 2.1 rows of ``runs/signoff.csv`` that this run wrote are those of run 15 for lookahead-power-func, which were already committed, and new ones for lookahead-power-shift, committed as eebf135.
 The planted faults that the full disk had stopped in run 15 all built and failed the bench here, 17 of 17 in each workload.
