@@ -133,6 +133,7 @@ The block grid is *WB* = ceil(*W*/8) by *HB* = ceil(*H*/8) blocks, at most 60 by
 The engine takes in the frame by counting beats against the frame size.
 A beat whose ``tuser`` or ``tlast`` disagrees with that count sets the sticky format error in STATUS and is otherwise taken as counted.
 Beats that arrive while the intake waits for the first beat of a frame and carry ``tuser`` = 0 are accepted and dropped, and they also set the format error.
+The format error (STATUS[8]) is set at the ``clk`` edge at which the beat is taken.
 
 Flow control on the two input streams is independent.
 ``cur_tready`` and ``ref_tready`` are 0 while the ``clk`` domain is in reset, while memory BIST runs, and whenever the row that the next beat belongs to has no free place in the engine's memories.
@@ -176,9 +177,10 @@ For a read, ``reg_rdata`` is valid in that cycle and 0 otherwise.
 The host may start the next transfer in the cycle after ``reg_ack`` by keeping ``reg_req`` at 1.
 ``reg_ack`` stays 0 while ``reg_rst_n`` is asserted or the port is leaving reset.
 
-Writes to FRAME_SIZE, REFRESH, STRENGTH and OFFSET_LIMIT are acknowledged within three ``reg_clk`` cycles, unless a configuration snapshot is in progress, in which case the write waits for the end of the snapshot.
+A write to FRAME_SIZE, REFRESH, STRENGTH or OFFSET_LIMIT that meets a configuration snapshot waits for the end of the snapshot.
 A write to CONTROL and a read of STATUS, PERF_BLOCK or PERF_PROPAGATE cross into the ``clk`` domain and are acknowledged only once the ``clk`` domain has taken them.
 They wait while the ``clk`` domain is in reset.
+Counted from the first rising edge of ``reg_clk`` that samples ``reg_req`` at 1, every transfer that does not cross is acknowledged within three ``reg_clk`` cycles (nine for a configuration write that meets a snapshot), and one that crosses within five while the ``clk`` domain is out of reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -221,18 +223,18 @@ Addresses are byte addresses. A read of an address that is not listed returns 0,
    * - 0x14
      - STATUS
      - RO
-     -
-     - [2:0] frames in the window; [3] drain in progress; [4] search busy; [5] size change pending; [6] BIST running; [8] format error; [9] offset limited, added in release 1.3 (see "Offset-limited flag")
+     - 0 after ``rst_n``
+     - [2:0] frames from the start of their search to the start of their stream; [3] drain in progress; [4] search busy; [5] size change pending; [6] BIST running; [8] format error; [9] offset limited, added in release 1.3 (see "Offset-limited flag")
    * - 0x18
      - PERF_BLOCK
      - RO
      - 0
-     - [15:0] largest number of ``clk`` cycles between the search starts of two consecutive blocks of one block row
+     - [15:0] largest number of ``clk`` cycles between the search starts of two consecutive blocks of one block row, held at 0xFFFF beyond 16 bits
    * - 0x1C
      - PERF_PROPAGATE
      - RO
      - 0
-     - [15:0] largest number of ``clk`` cycles between two consecutive blocks of one propagation pass
+     - [15:0] largest number of ``clk`` cycles between two consecutive blocks of one propagation pass, held at 0xFFFF beyond 16 bits
    * - 0x20
      - OFFSET_LIMIT
      - RW
@@ -258,18 +260,20 @@ A register write and a snapshot that meet are ordered, as the ports show it:
 * a configuration write that meets a snapshot is acknowledged within 9 ``reg_clk`` cycles of its request, since the snapshot holds the registers for at most 5 ``reg_clk`` cycles at the clock rates of section "Clocks" of the specification.
 
 FRAME_SIZE is taken into a frame's record only when the window is empty.
-A frame that starts while the window holds frames keeps the size of the window, and STATUS[5] is then set while the size at that frame's snapshot differed from the window's.
+A frame is in the window from the ``clk`` edge at which the intake admits it, after its snapshot and before its first beat is accepted, until its stream starts.
+A frame admitted while the window holds frames keeps the size of the window, and STATUS[5] is then set, until the next frame is admitted, if the size at that frame's snapshot, taken to its bounds, differed from the window's.
 A new size therefore applies to the first frame after an end-of-sequence request has drained the window, or after a reset of ``clk``.
-Note that a frame whose snapshot was taken while its first beat was not yet accepted, when the end-of-sequence request is taken, belongs to the next sequence and keeps that snapshot, its size and offset limit included.
+Note that a frame whose snapshot was taken but which was not yet admitted when the end-of-sequence request is taken belongs to the next sequence and keeps that snapshot, its size and offset limit included.
 To change the configuration for a new sequence, the host writes it before the first beat of the new sequence is presented.
 
 End of sequence
 ~~~~~~~~~~~~~~~
 
 Writing CONTROL[0] asks the engine to finish the sequence.
-It applies to every frame whose first beat was accepted before the ``clk`` domain took the request.
+It applies to every frame that the intake admitted no later than the ``clk`` edge at which the ``clk`` domain takes the request.
 Once those frames are searched, the window is drained: the remaining frames are streamed oldest first, with two, one and then no propagation passes for a full window.
-The intake accepts no first beat of a new frame from the time the request is taken until the window is empty.
+The intake admits no frame from the time the request is taken until the window is empty.
+The window is empty once the stream of its last frame has started, so the next sequence can start while that stream still waits on ``out_tready``.
 A request with an empty window and no frame in progress completes at once.
 
 Offset-limited flag
@@ -306,7 +310,7 @@ Data registers shift least significant bit first, from ``tdi`` toward ``tdo``, a
      - Data register
    * - BIST_CONTROL
      - 0b0010
-     - 1 bit, start. Update-DR writes it, Capture-DR reads it back.
+     - 1 bit, start. Update-DR writes it, Capture-DR reads it back, Test-Logic-Reset clears it, at once through ``trst_n`` and at the next rising edge of ``tck`` when reached through ``tms``.
    * - BIST_STATUS
      - 0b0011
      - 145 bits, read only, captured in Capture-DR
@@ -347,7 +351,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - ``out_tready`` low and the next frame's search
      - The search writes block *b* of the new frame into the oldest slot only after the output has read every block of the accumulator word of *b* (blocks 8 floor(*b*/8) to 8 floor(*b*/8) + 7), so a stall delays the search and never changes a result.
    * - End-of-sequence request and a frame start
-     - A frame whose first beat was accepted before the request was taken belongs to the ending sequence. The intake takes no first beat from then until the window is empty.
+     - A frame that the intake admitted no later than the edge at which the request was taken belongs to the ending sequence. The intake admits no frame from then until the window is empty.
    * - Strength, offset limit or refresh written during a frame
      - The frame keeps the values of its own snapshot in every pass and in its output, also while the window is drained.
    * - BIST start and functional traffic
@@ -369,7 +373,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - Empties the window, drops a frame in progress and every pass, clears the format error, the offset-limited flag (release 1.3), the performance figures and the BIST results. ``cur_tready``, ``ref_tready`` and ``out_tvalid`` are 0 from the assertion until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values, OFFSET_LIMIT among them. A snapshot that the ``reg_clk`` side has already seen is completed there, so REFRESH *P* can still advance although the frame is dropped.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - Returns every register to its reset value and abandons a transfer in progress without an acknowledge. A snapshot that the ``clk`` domain has started takes either every register's value from before the reset or every reset value, never a mix. Frames already started keep their records.
+     - Returns every register to its reset value, except STATUS, PERF_BLOCK and PERF_PROPAGATE, which the ``clk`` domain holds, and abandons a transfer in progress without an acknowledge. A snapshot that the ``clk`` domain has started takes either every register's value from before the reset or every reset value, never a mix. Frames already started keep their records.
    * - ``trst_n``
      - 10 ns, ``tck`` may be stopped
      - Puts the TAP into Test-Logic-Reset and clears the start bit. A BIST run already started finishes, and its results stay readable.
