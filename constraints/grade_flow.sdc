@@ -29,11 +29,18 @@ set_false_path -from [get_clocks reg_clk] -through $register_inputs -to [get_clo
 set_false_path -from [get_clocks reg_clk] -through $register_outputs -to [get_clocks clk] ;# flop on reg_clk, port on clk: no mode
 set_false_path -from [get_clocks clk] -through $register_outputs -to [get_clocks reg_clk] ;# flop on clk, port on reg_clk: no mode
 
-# Capture and shift hold reg_rst_n and rst_n at 1, and func and bist give rst_n no port delay, so no
-# sign-off mode times reg_rst_n on clk or rst_n into an output. The flow's zero delay on rst_n and trst_n
-# stays for their bound into the registers, counted from the clock edge (resets_at_clock_edge).
+# Capture and shift hold reg_rst_n and rst_n at 1, and func and bist bound rst_n only into the registers
+# and the three stream handshakes that it gates, so no sign-off mode times reg_rst_n on clk or rst_n
+# into another output. The flow's zero delay on rst_n and trst_n stays for their bound into the
+# registers, counted from the clock edge (resets_at_clock_edge).
 set_false_path -from [get_clocks clk] -through [get_ports reg_rst_n] ;# reg_rst_n on clk: no mode
-set_false_path -through [get_ports rst_n] -to [all_outputs] ;# rst_n into an output: no mode
+set reset_other_outputs {}
+foreach port [all_outputs] {
+    if {[get_name $port] ni {cur_tready ref_tready out_tvalid}} {
+        lappend reset_other_outputs $port
+    }
+}
+set_false_path -through [get_ports rst_n] -to $reset_other_outputs ;# rst_n into another output: no mode
 
 # Func and bist hold scan_en at 0, and in shift the register flops run on clk, so no mode times the
 # scan pins into a reg_clk register.

@@ -57,12 +57,22 @@ set_output_delay {*}$at_clk -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$at_clk -min 0 [get_ports scan_out*]
 
 # resets of clk and tck
-# In normal operation rst_n and trst_n are asserted asynchronously and released through two-flop
-# synchronizers (the TAP's reset acts at once), so their paths into registers are held to one clk period
-# and have no hold check. The flow times them the same way.
+# In normal operation rst_n and trst_n reach the flops' asynchronous resets and are released through
+# two-flop synchronizers (the TAP's reset acts at once), so their paths into registers are held to one
+# clk period and have no hold check. The flow times them the same way.
 if {$mode in {func bist flow}} {
     set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n trst_n}] -to [all_registers]
     set_false_path -hold -from [get_ports {rst_n trst_n}] -to [all_registers] ;# asynchronous, no hold check
+
+    # The chip asserts rst_n synchronously to clk, at most 150 ps after the edge, and the stream
+    # handshakes that it gates must then fall within the same cycle, by the output budget.
+    set reset_input_budget 150
+    set reset_gated_outputs [get_ports {cur_tready ref_tready out_tvalid}]
+    set_max_delay [expr {$func_period - $reset_input_budget}] -ignore_clock_latency -from [get_ports rst_n] \
+        -to $reset_gated_outputs
+    # The fall reaches the neighbors after the edge that launched rst_n, as any output's change does, and
+    # only the flow gives rst_n a clock, at the edge rather than at the registers' mean arrival.
+    set_false_path -hold -from [get_ports rst_n] -to $reset_gated_outputs ;# no hold check of the chip's reset
     if {$mode eq "flow"} {
         # The flow gives both resets a zero delay, so that the reset gating of the stream handshakes
         # is timed and every input has a delay. The 1.2 GHz grade's flow sets resets_at_clock_edge to

@@ -32,7 +32,7 @@ LAYOUT_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # sub-makes read the makefile that this one was started with
 check_make = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
 
-CHECK_TARGETS := check-flush check-reset check-clocks check-slvt check-hold check-utilization check-bist
+CHECK_TARGETS := check-flush check-reset check-reset-paths check-clocks check-slvt check-hold check-utilization check-bist
 .PHONY: checks checks-bad $(CHECK_TARGETS)
 
 # every check, on past a failure
@@ -61,6 +61,24 @@ check-reset: $(VT_MODELS)
 		--models $(NETLIST_MODELS) --bench $(CHECK_SCRIPTS)/reset_known_tb.sv --simulator "$(SIM_RUN)" \
 		--options="$(SIM_NETLIST_OPTIONS)" --work $(CHECKS)/reset || status=1; \
 	exit $$status
+
+# each reset pin into the handshake outputs that it gates, timed and met in func and bist on the
+# final layout's parasitics
+RESET_PERIOD ?= 943
+RESET_MODES ?= func bist
+RESET_SPEF ?= $(dir $(CHECK_DB))$(TOP).spef
+
+check-reset-paths: THREADS = 4
+check-reset-paths:
+	@mkdir -p $(CHECKS)/reset_paths
+	@status=0; for mode in $(RESET_MODES); do \
+		env CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(RESET_SPEF) MODE=$$mode FUNC_PERIOD=$(RESET_PERIOD) STAGE_DIR=$(CHECKS)/reset_paths \
+			$(if $(RESET_SDC),RESET_SDC=$(RESET_SDC)) $(PNR_RUN) $(CHECK_SCRIPTS)/reset_paths.tcl \
+			> $(CHECKS)/reset_paths/$$mode.log 2>&1 || status=1; \
+		grep -E '^(met |MISS)' $(CHECKS)/reset_paths/$$mode.log; \
+		grep -q "^reset paths $$mode: PASS" $(CHECKS)/reset_paths/$$mode.log || { \
+			echo "reset paths $$mode: FAIL"; tail -3 $(CHECKS)/reset_paths/$$mode.log; status=1; }; \
+	done; exit $$status
 
 # clk insertion delay and skew in func and shift
 # The first mode extracts the parasitics into the SPEF that the second reads, unless CLOCK_SPEF names one.
@@ -178,6 +196,15 @@ define expect_failure
 		echo "bad input, $(1): FAIL the check failed without the expected message"; exit 1; }
 endef
 
+# the functional constraints with rst_n cut from every output, as before the handshakes were timed
+.PHONY: check-reset-paths-bad
+check-reset-paths-bad:
+	@mkdir -p $(BAD)
+	@{ echo 'set mode func'; echo 'source constraints/clocks.sdc'; echo 'set_case_analysis 0 [get_ports {test_mode scan_en}]'; \
+		echo 'source constraints/ports.sdc'; echo 'set_false_path -from [get_ports rst_n] -to [all_outputs]'; } > $(BAD)/reset_cut.sdc
+	$(call expect_failure,reset_paths,$(check_make) check-reset-paths RESET_MODES=func RESET_SDC=$(abspath $(BAD)/reset_cut.sdc) \
+		CHECKS=$(BAD)/checks,MISS  func: rst_n to out_tvalid is not timed)
+
 checks-bad: $(VT_MODELS)
 	@mkdir -p $(BAD)
 	@$(plant) chain-link --input $(CHECK_NETLIST) --chain-map $(CHAIN_MAP) --chain 5 --output $(BAD)/chain_link.v
@@ -196,6 +223,7 @@ checks-bad: $(VT_MODELS)
 		CHECKS=$(BAD)/checks,is reached by no clock)
 	$(call expect_failure,clocks_tight,$(check_make) check-clocks INSERTION_MAX_PS=100 \
 		CHECKS=$(BAD)/checks,insertion [0-9.]+ ps over 100 ps)
+	@$(check_make) check-reset-paths-bad
 	@$(plant) slvt --input $(CHECK_NETLIST) --output $(BAD)/slvt.v
 	$(call expect_failure,slvt,$(check_make) check-slvt CHECK_NETLIST=$(BAD)/slvt.v,slvt share: FAIL)
 	@$(plant) hold-names --input $(CHECK_DEF) --output $(BAD)/hold.def
