@@ -15,7 +15,7 @@ SETUP := flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 .PHONY: all synth floorplan pdn place cts route eco final views layout check-floorplan equivalence ci-flow ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: views eco-views spare-views metal-synth metal-views grade-views power-views
+all: release14-views release22-views
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 pdn: $(BUILD)/pdn/pdn.odb
@@ -719,6 +719,112 @@ power-checks:
 	grep -E '^(met |MISS)|^floorplan check' $(POWER_BUILD)/final/check_floorplan.log; \
 	exit $$status
 
+# releases 1.4 and 2.2: releases 1.3 and 2.1 with eco/interface_fixes.patch, each a new layout
+# The patch applies on top of the patches of its release. Release 1.4 is laid out from synthesis by the
+# grade's stages at 943 ps, with spare groups between routing and the repair stage, and release 2.2 by
+# the stages and settings of release 2.1. Both keep the outline, pins and pin order of release 1.3.
+FIXES_PATCH := eco/interface_fixes.patch
+FIXES_FAULTS = $(wildcard eco/fixes_faults/*.patch)
+
+RELEASE14_BUILD := $(BUILD)/v1.4
+RELEASE14_SRC := $(RELEASE14_BUILD)/src
+RELEASE14_DESIGN_JSON := eco/release14_design.json
+RELEASE14_SIGNOFF_CONFIG := signoff/$(TOP)_release14.toml
+RELEASE14_PERIOD := 943
+RELEASE14_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE14_BUILD) DESIGN_JSON=$(RELEASE14_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
+	FUNC_PERIOD=$(RELEASE14_PERIOD) SYNTH_EFFORT=high MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 \
+	STAMP_EXTRA="release14 $(RELEASE14_PERIOD) high" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	REPAIR_INPUT=$(RELEASE14_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(RELEASE14_BUILD)/spares/spare_map.tsv \
+	IMAGE_INPUTS=$(RELEASE14_BUILD)/final/spare_cells.txt \
+	IMAGE_OPTIONS='-rd added=$(abspath $(RELEASE14_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
+
+RELEASE22_BUILD := $(BUILD)/v2.2
+RELEASE22_SRC := $(RELEASE22_BUILD)/src
+RELEASE22_DESIGN_JSON := eco/release22_design.json
+RELEASE22_SIGNOFF_CONFIG := signoff/$(TOP)_release22.toml
+RELEASE22_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE22_BUILD) DESIGN_JSON=$(RELEASE22_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
+	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 ROUTE_HOLD_MARGIN=0 SPARE_PITCH=15 \
+	STAMP_EXTRA="release22 $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	REPAIR_INPUT=$(RELEASE22_BUILD)/recover/recover.odb VIEWS_SPARE_MAP=$(RELEASE22_BUILD)/spares/spare_map.tsv \
+	IMAGE_INPUTS=$(RELEASE22_BUILD)/final/spare_cells.txt \
+	IMAGE_OPTIONS='-rd added=$(abspath $(RELEASE22_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
+
+# patched sources of each release, with the cases of its generator and its planted faults
+# $(1) build folder, $(2) the patches in order
+define fixed_sources
+	@rm -rf $(1)/src/rtl $(1)/src/tb $(1)/src/model $(1)/src/tests $(1)/faults
+	@mkdir -p $(1)/src $(1)/faults
+	@cp -r rtl tb model tests $(1)/src/
+	$(foreach patch,$(2),@patch -s -p1 -d $(1)/src < $(patch)$(newline))
+	@rm -rf $(1)/src/tests/cases
+	@cd $(1)/src && python3 -B tests/gen_cases.py > gen_cases.log 2>&1 || { tail -5 gen_cases.log; exit 1; }
+	@for fault in eco/faults/*.patch; do sed 's|build/v1\.1/src/|$(1)/src/|g' $$fault > $(1)/faults/$$(basename $$fault); done
+	@for fault in eco/metal_faults/*.patch; do sed 's|build/v1\.3/src/|$(1)/src/|g' $$fault > $(1)/faults/$$(basename $$fault); done
+	@for fault in $(FIXES_FAULTS); do sed 's|build/v1\.4/src/|$(1)/src/|g' $$fault > $(1)/faults/$$(basename $$fault); done
+endef
+
+.PHONY: release14-sources release22-sources
+release14-sources: $(RELEASE14_SRC)/applied
+release22-sources: $(RELEASE22_SRC)/applied
+
+$(RELEASE14_SRC)/stamp: $(ECO_PATCH) $(METAL_PATCH) $(FIXES_PATCH) $(ECO_SOURCES) \
+		$(wildcard eco/faults/*.patch eco/metal_faults/*.patch) $(FIXES_FAULTS) FORCE
+	$(call stamp,$(TOP))
+
+$(RELEASE14_SRC)/applied: $(RELEASE14_SRC)/stamp
+	$(call fixed_sources,$(RELEASE14_BUILD),$(ECO_PATCH) $(METAL_PATCH) $(FIXES_PATCH))
+	@cp $< $@
+
+$(RELEASE22_SRC)/stamp: $(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH) $(POWER_PATCH) $(FIXES_PATCH) $(ECO_SOURCES) \
+		$(wildcard eco/faults/*.patch eco/metal_faults/*.patch) $(FIXES_FAULTS) FORCE
+	$(call stamp,$(TOP))
+
+$(RELEASE22_SRC)/applied: $(RELEASE22_SRC)/stamp
+	$(call fixed_sources,$(RELEASE22_BUILD),$(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH) $(POWER_PATCH) $(FIXES_PATCH))
+	@cp $< $@
+
+RELEASE_STAGES := synth floorplan place cts route spares repair final views equivalence check-floorplan
+
+$(addprefix release14-,$(RELEASE_STAGES)): release14-%: $(RELEASE14_SRC)/applied
+	@$(RELEASE14_MAKE) $(patsubst spares,$(RELEASE14_BUILD)/spares/spares.odb,$(patsubst repair,eco,$*))
+
+$(addprefix release22-,$(RELEASE_STAGES) recover): release22-%: $(RELEASE22_SRC)/applied
+	@$(RELEASE22_MAKE) $(patsubst recover,$(RELEASE22_BUILD)/recover/recover.odb,$(patsubst spares,$(RELEASE22_BUILD)/spares/spares.odb,$(patsubst repair,eco,$*)))
+
+# the project's own scripts on each layout: the release 1.0 checks with the release's chain map, the
+# spares by the release 1.2 plan, and the floorplan and scan check of its database
+release_checks = CHECK_NETLIST=$(1)/final/$(TOP).v CHECK_DEF=$(1)/final/$(TOP).def CHECK_DB=$(1)/final/final.odb \
+	CHAIN_MAP=$(1)/place/scan_chains.tsv DESIGN_JSON=$(2) CHECKS=$(1)/checks SPARE_DEF=$(1)/final/$(TOP).def RESET_PERIOD=$(3)
+
+define run_release_checks
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(call release_checks,$(1),$(2),$(3)) || status=1; \
+	$(MAKE) --no-print-directory check-spares $(call release_checks,$(1),$(2),$(3)) || status=1; \
+	env INPUT_DB=$(1)/final/final.odb FLOORPLAN_REPORT=$(1)/floorplan/floorplan.txt STAGE_DIR=$(1)/place ROUTED=1 \
+		$(PNR_RUN) flow/check_floorplan.tcl > $(1)/final/check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(met |MISS)|^floorplan check' $(1)/final/check_floorplan.log; \
+	exit $$status
+endef
+
+.PHONY: release14-checks release22-checks release14-ir-views release22-ir-views
+release14-checks:
+	$(call run_release_checks,$(RELEASE14_BUILD),$(RELEASE14_DESIGN_JSON),$(RELEASE14_PERIOD))
+
+release22-checks:
+	$(call run_release_checks,$(RELEASE22_BUILD),$(RELEASE22_DESIGN_JSON),$(GRADE_PERIOD))
+
+release14-ir-views:
+	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-release14-func IR_RUN_SHIFT=build/signoff/$(TOP)-release14-shift \
+		IR_VIEWS_DIR=$(RELEASE14_BUILD)/views/files/ir
+
+release22-ir-views:
+	@$(MAKE) --no-print-directory ir-views IR_RUN_FUNC=build/signoff/$(TOP)-release22-func IR_RUN_SHIFT=build/signoff/$(TOP)-release22-shift \
+		IR_VIEWS_DIR=$(RELEASE22_BUILD)/views/files/ir
+	@mkdir -p $(RELEASE22_BUILD)/views/files/power
+	@$(MAKE) --no-print-directory power-breakdown BREAKDOWN_BUILD=$(RELEASE22_BUILD) BREAKDOWN_RUN=build/signoff/$(TOP)-release22 \
+		BREAKDOWN_RELEASE="release 2.2"
+	@cp $(RELEASE22_BUILD)/power/breakdown_func.txt $(RELEASE22_BUILD)/power/breakdown_shift.txt $(RELEASE22_BUILD)/views/files/power/
+
 # IR drop of both workloads from the sign-off's own output, for the hand-off views
 # The whole sign-off of each workload writes its folder under build/ whatever BUILD is, so the folders
 # are named from there.
@@ -765,31 +871,29 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
-# The bench, mutants and coverage of releases 1.1, 1.3, 2.0 and 2.1 run on their patched sources beside
-# the flow, and their output follows at the end. Release 2.1, the newest layout of the 1.2 GHz grade, is
-# placed after release 1.0, from its own synthesis, and its early sign-off follows; release 2.0 differs
-# from it only by the fourth patch and its stages after routing, so it is not placed in CI.
-.PHONY: eco-function metal-function grade-function power-function
+# Release 1.4 is placed from its own synthesis and proved equal to its RTL, and its sources run the
+# lock, design, bench, mutant and coverage checks. Release 2.2 is placed after it for its own early
+# sign-off, while its bench, mutants and coverage run beside the flow, and their output follows at the end.
+.PHONY: eco-function metal-function grade-function power-function release22-function
 ci:
 	@mkdir -p $(BUILD)
 	@status=0; \
-	$(MAKE) --no-print-directory grade-sources || status=1; \
-	$(MAKE) --no-print-directory power-sources || status=1; \
-	$(MAKE) --no-print-directory eco-function > $(BUILD)/eco_function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory metal-function > $(BUILD)/metal_function.log 2>&1 & metal=$$!; \
-	$(MAKE) --no-print-directory grade-function > $(BUILD)/grade_function.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory power-function > $(BUILD)/power_function.log 2>&1 & power=$$!; \
-	$(MAKE) --no-print-directory ci-flow || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def || status=1; \
-	$(MAKE) --no-print-directory power-place || status=1; \
-	signoff run $(POWER_SIGNOFF_CONFIG) --early $(POWER_BUILD)/place/place.def || status=1; \
+	$(MAKE) --no-print-directory release14-sources || status=1; \
+	$(MAKE) --no-print-directory release22-sources || status=1; \
+	$(MAKE) --no-print-directory release22-function > $(BUILD)/release22_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory release14-place || status=1; \
+	$(MAKE) --no-print-directory release14-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory release14-equivalence || status=1; \
+	signoff run $(RELEASE14_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
+	signoff run $(RELEASE14_SIGNOFF_CONFIG) --early $(RELEASE14_BUILD)/place/place.def || status=1; \
+	$(MAKE) --no-print-directory release22-place || status=1; \
+	signoff run $(RELEASE22_SIGNOFF_CONFIG) --early $(RELEASE22_BUILD)/place/place.def || status=1; \
 	wait $$function || status=1; \
-	wait $$metal || status=1; \
-	wait $$grade || status=1; \
-	wait $$power || status=1; \
-	cat $(BUILD)/eco_function.log $(BUILD)/metal_function.log $(BUILD)/grade_function.log $(BUILD)/power_function.log; \
+	cat $(BUILD)/release22_function.log; \
 	exit $$status
+
+release22-function: release22-sources
+	signoff run $(RELEASE22_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
 eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
@@ -804,18 +908,15 @@ power-function: power-sources
 	signoff run $(POWER_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
 # sign-off outside CI
-# make signoff rebuilds the databases of every release in order, each the start of the next, and both
-# layouts of the 1.2 GHz grade, and runs the whole sign-off of both workloads of the newest release of
-# each grade (1.3 and 2.1), the project's own scripts on their layouts and their IR views and power
-# breakdowns. make signoff-all signs off every release, for a change of a file that an older release
-# reads. Every part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record
-# renews the release's rows of runs/signoff.csv. The sign-off runs go one after another, so that no two
-# write that file at once, and a release's own scripts run beside the next release's sign-off.
-# SIGNOFF_JOBS bounds the cores of each run, since the planted faults each build the bench at once and
-# 17 of them overran 47 GB on 15 cores; its longest checks (gatesim, mutants, drc and ir) took 33 to 44
-# minutes each in run 13.
+# make signoff builds the layouts of releases 1.4 and 2.2 with their views, and runs the whole sign-off
+# of both workloads of each, the project's own scripts on their layouts and their IR views, and release
+# 2.2's power breakdown. The two releases go side by side, each with its runs one after another. Every
+# part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record renews the
+# releases' rows of runs/signoff.csv. SIGNOFF_JOBS bounds the cores of each run, since the planted
+# faults each build the bench at once and 17 of them overran 47 GB on 15 cores at 8 jobs. make
+# signoff-all signs off the older releases, whose rules stay in this file.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 5
 SPARE_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
 ECO_CHECKS = CHECK_NETLIST=$(ECO_BUILD)/final/$(TOP).v CHECK_DEF=$(ECO_BUILD)/final/$(TOP).def CHECK_DB=$(ECO_BUILD)/final/final.odb \
 	CHAIN_MAP=$(ECO_BUILD)/patch/scan_chains.tsv DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS=$(ECO_BUILD)/checks
@@ -828,33 +929,30 @@ METAL_CHECKS = CHECK_NETLIST=$(METAL_BUILD)/final/$(TOP).v CHECK_DEF=$(METAL_BUI
 	CHECKS=$(METAL_BUILD)/checks SPARE_DEF=$(METAL_BUILD)/final/$(TOP).def SPARE_USED=$(METAL_BUILD)/edit/spare_map.tsv \
 	MASK_BEFORE=$(SPARE_BUILD)/final/$(TOP).gds MASK_AFTER=$(METAL_BUILD)/final/$(TOP).gds
 .PHONY: grade-ir-views power-ir-views signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
-signoff-inputs: views eco-views spare-views metal-synth metal-views grade-views power-views
-	@python3 flow/outline_def.py $(METAL_BUILD)/final/$(TOP).def --source "release 1.3" > $(GRADE_BUILD)/outline.def
-	@cmp -s $(GRADE_BUILD)/outline.def $(GRADE_OUTLINE) || { echo "$(GRADE_OUTLINE) does not match the release 1.3 \
-		layout; regenerate it with make grade-outline"; exit 1; }
-	@python3 signoff/scripts/bump_sources.py $(BUILD)/pdn/bumps.txt > $(BUILD)/pdn/bumps.toml
-	@cmp -s $(BUILD)/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
-		$(BUILD)/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }
-	@python3 signoff/scripts/frozen_except.py $(ECO_BUILD)/patch/reports/frozen_changes.txt > $(ECO_BUILD)/patch/eco_frozen.toml
-	@cmp -s $(ECO_BUILD)/patch/eco_frozen.toml signoff/eco_frozen.toml || { echo "signoff/eco_frozen.toml does not match \
-		the changes of $(ECO_BUILD)/patch; regenerate it with signoff/scripts/frozen_except.py"; exit 1; }
-	@$(MAKE) --no-print-directory check-vias $(METAL_CHECKS)
+signoff-inputs: release14-views release22-views
+	@for build in $(RELEASE14_BUILD) $(RELEASE22_BUILD); do \
+		python3 signoff/scripts/bump_sources.py $$build/pdn/bumps.txt > $$build/pdn/bumps.toml; \
+		cmp -s $$build/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
+			$$build/pdn; regenerate it with signoff/scripts/bump_sources.py"; exit 1; }; \
+	done
 
 signoff: signoff-inputs
 	@status=0; \
-	signoff run $(POWER_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(POWER_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	{ s=0; $(MAKE) --no-print-directory power-checks || s=1; $(MAKE) --no-print-directory power-ir-views || s=1; exit $$s; } \
-		> $(BUILD)/checks_release21.log 2>&1 & release21=$$!; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory metal-checks || status=1; \
-	$(MAKE) --no-print-directory metal-ir-views || status=1; \
-	wait $$release21 || status=1; \
-	cat $(BUILD)/checks_release21.log; \
+	{ s=0; \
+		signoff run $(RELEASE22_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || s=1; \
+		signoff run $(RELEASE22_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || s=1; \
+		$(MAKE) --no-print-directory release22-checks || s=1; \
+		$(MAKE) --no-print-directory release22-ir-views || s=1; \
+		exit $$s; } > $(BUILD)/signoff_release22.log 2>&1 & release22=$$!; \
+	signoff run $(RELEASE14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(RELEASE14_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory release14-checks || status=1; \
+	$(MAKE) --no-print-directory release14-ir-views || status=1; \
+	wait $$release22 || status=1; \
+	cat $(BUILD)/signoff_release22.log; \
 	exit $$status
 
-signoff-all: signoff-inputs
+signoff-all: views eco-views spare-views metal-synth metal-views grade-views power-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
