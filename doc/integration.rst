@@ -520,7 +520,8 @@ The budgets were timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and ev
 A 0 or 1 is a constant of the mode, which the tester holds.
 The budgets of 377.2, 1,000 and 8,000 ps are 40% of the clock period of the mode.
 In capture and shift the register port flops run on ``clk_group0``, so the register port is timed on ``clk``.
-``rst_n`` and ``trst_n`` are asserted asynchronously in the functional and BIST modes, so they are held to one ``clk`` period to every register, with no hold check.
+In the functional and BIST modes ``rst_n`` and ``trst_n`` reach the flops' asynchronous resets, so they are held to one ``clk`` period to every register, with no hold check.
+``rst_n`` is also held, from the pin, to one ``clk`` period less its 150 ps input budget and the 425 ps output budget into ``cur_tready``, ``ref_tready`` and ``out_tvalid``, which it forces to 0.
 
 Resets
 ------
@@ -545,7 +546,9 @@ Resets
      - 10 ns, ``tck`` may be stopped
      - timed on ``tck``
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+The chip asserts ``rst_n`` synchronously to ``clk``, at most 150 ps after a rising edge at the registers' mean clock arrival, and ``reg_rst_n`` synchronously to ``reg_clk`` within the register port's 2.0 ns input budget, because each reaches the handshake outputs of its domain through logic alone (``cur_tready``, ``ref_tready`` and ``out_tvalid``, and ``reg_ack`` and ``reg_rdata``), which then fall within the output budget of the same cycle.
+``trst_n`` is asserted asynchronously.
+Each reset is released through a two-flop synchronizer in its own domain.
 The logic takes the synchronized resets synchronously, because the scan flops have no reset pin, so ``clk`` and ``reg_clk`` must run while their resets are asserted, and every domain is reset after power-up.
 No order between the three resets is needed, because every crossing recovers from a reset of either side alone.
 The effect of each reset is given in the interface specification, section "Resets".

@@ -133,10 +133,11 @@ The block grid is *WB* = ceil(*W*/8) by *HB* = ceil(*H*/8) blocks, at most 60 by
 The engine takes in the frame by counting beats against the frame size.
 A beat whose ``tuser`` or ``tlast`` disagrees with that count sets the sticky format error in STATUS and is otherwise taken as counted.
 Beats that arrive while the intake waits for the first beat of a frame and carry ``tuser`` = 0 are accepted and dropped, and they also set the format error.
+This holds on each stream alone: the previous frame stream waits for a first beat whenever it is not taking the rows of a frame, and before the first beat of each frame.
 The format error (STATUS[8]) is set at the ``clk`` edge at which the beat is taken.
 
 Flow control on the two input streams is independent.
-``cur_tready`` and ``ref_tready`` are 0 while the ``clk`` domain is in reset, while memory BIST runs, and whenever the row that the next beat belongs to has no free place in the engine's memories.
+``cur_tready`` and ``ref_tready`` are 0 while the ``clk`` domain is in reset, while memory BIST runs, and whenever the row that the next beat belongs to has no free place in the engine's memories, but for the beats that are dropped.
 Rows of the current frame are taken one block row at a time (eight rows, 8 x ceil(*W*/16) beats) while the last block of the block row before is searched.
 Rows of the previous frame are taken up to 32 rows ahead of the block row being searched.
 The previous frame's rows of frame *n* + 1 are taken only once the search of frame *n* has read its last reference row.
@@ -180,6 +181,7 @@ The host may start the next transfer in the cycle after ``reg_ack`` by keeping `
 A write to FRAME_SIZE, REFRESH, STRENGTH or OFFSET_LIMIT that meets a configuration snapshot waits for the end of the snapshot.
 A write to CONTROL and a read of STATUS, PERF_BLOCK or PERF_PROPAGATE cross into the ``clk`` domain and are acknowledged only once the ``clk`` domain has taken them.
 They wait while the ``clk`` domain is in reset.
+Such a transfer is taken exactly once, before or after a reset of ``clk`` that it meets, and is answered with what it was taken with, so a read returns the value at the ``clk`` edge that took it, never a value of the logic in reset.
 Counted from the first rising edge of ``reg_clk`` that samples ``reg_req`` at 1, every transfer that does not cross is acknowledged within three ``reg_clk`` cycles (nine for a configuration write that meets a snapshot), and one that crosses within five while the ``clk`` domain is out of reset.
 
 Register map
@@ -332,6 +334,8 @@ After a reset of ``clk`` a start is accepted only once the synchronized start ha
 The run takes about 20,500 ``clk`` cycles: March C- (up or down w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up or down r0) with solid all-0 and all-1 data, on 2,048 words for the frame stores and 256 for the others, each memory stopping at its own size.
 While it runs, the functional units do not use the memories, and both input streams are stalled.
 The results stay until the next start or a reset of ``clk``.
+Either sets done to 0 at once, and the fail bits and addresses are cleared only once the TAP's synchronized done has fallen, about two ``tck`` cycles later (with ``tck`` stopped, once it runs again), so a Capture-DR of BIST_STATUS reads either the results of the last run with done at 1 or all zeros.
+A start runs March C- after that clear, and STATUS[6] is 1 from the start on.
 BIST overwrites the memories, so the host runs it only with the window empty, and ends the sequence before it.
 
 Ordering rules
@@ -360,7 +364,9 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+``rst_n`` is asserted synchronously to ``clk``, at most 150 ps after a rising edge, and ``reg_rst_n`` synchronously to ``reg_clk``, within the register port's input budget of 2.0 ns.
+``trst_n`` is asserted asynchronously.
+Each reset is released through a two-flop synchronizer in its own domain.
 
 .. list-table::
    :header-rows: 1
@@ -370,10 +376,10 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
      - Effect of this reset alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Empties the window, drops a frame in progress and every pass, clears the format error, the offset-limited flag (release 1.3), the performance figures and the BIST results. ``cur_tready``, ``ref_tready`` and ``out_tvalid`` are 0 from the assertion until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values, OFFSET_LIMIT among them. A snapshot that the ``reg_clk`` side has already seen is completed there, so REFRESH *P* can still advance although the frame is dropped.
+     - Empties the window, drops a frame in progress and every pass, clears the format error, the offset-limited flag (release 1.3), the performance figures and the BIST results (see "Memory BIST"). ``cur_tready``, ``ref_tready`` and ``out_tvalid`` fall in the ``clk`` cycle of the assertion, 425 ps before the next edge at the latest, and stay 0 until the second ``clk`` edge after the release. A register transfer that waits for the ``clk`` domain completes after the release. The registers keep their values, OFFSET_LIMIT among them. A snapshot that the ``reg_clk`` side has already seen is completed there, so REFRESH *P* can still advance although the frame is dropped.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - Returns every register to its reset value, except STATUS, PERF_BLOCK and PERF_PROPAGATE, which the ``clk`` domain holds, and abandons a transfer in progress without an acknowledge. A snapshot that the ``clk`` domain has started takes either every register's value from before the reset or every reset value, never a mix. Frames already started keep their records.
+     - Returns every register to its reset value, except STATUS, PERF_BLOCK and PERF_PROPAGATE, which the ``clk`` domain holds, and abandons a transfer in progress without an acknowledge. ``reg_ack`` and ``reg_rdata`` fall in the ``reg_clk`` cycle of the assertion, 2.0 ns before the next edge at the latest. A snapshot that the ``clk`` domain has started takes either every register's value from before the reset or every reset value, never a mix. Frames already started keep their records.
    * - ``trst_n``
      - 10 ns, ``tck`` may be stopped
      - Puts the TAP into Test-Logic-Reset and clears the start bit. A BIST run already started finishes, and its results stay readable.

@@ -282,7 +282,8 @@ Clocks, resets and modes
      - one scan group each
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock.
-Each domain's reset is asserted asynchronously and released by a two-flop synchronizer, and the logic uses the synchronized reset synchronously, because the ASAP7 scan flops have no reset pin.
+Each domain's reset clears its synchronizer asynchronously and is released by its two flops, and the logic uses the synchronized reset synchronously, because the ASAP7 scan flops have no reset pin.
+The synchronized ``rst_n`` and ``reg_rst_n`` also force the handshake outputs of their domains to 0, so the chip asserts both synchronously to their clocks and the path from each pin to those outputs is timed in the functional and BIST modes (``rst_n`` at most 150 ps after the edge).
 The synchronizer flops and the TAP (which IEEE 1149.1 resets asynchronously with ``trst_n``) use DFFASRHQNx1 and are not scanned.
 In capture and shift the synchronized resets are bypassed by their ports.
 
@@ -290,7 +291,10 @@ Crossings carry a bound of one ``clk`` period (943 ps).
 The configuration crosses from ``reg_clk`` to ``clk`` as a snapshot at frame start, under a four-phase request and acknowledge that the ``clk`` domain raises.
 CONTROL writes and status reads cross under four-phase handshakes that the ``reg_clk`` domain raises.
 Four-phase handshakes recover from a reset of either side alone, so no reset needs to outlast a transfer of the other domain.
-The BIST start crosses from ``tck`` through a two-flop synchronizer that no reset clears, and BIST done crosses back the same way, with the results held stable while done is 1.
+The ``clk`` side takes a CONTROL write or status read only out of reset, and its acknowledge is not cleared by the reset, so a transfer that meets a reset of ``clk`` is taken once and answered with the value that it took.
+The BIST start crosses from ``tck`` through a two-flop synchronizer that no reset clears, and BIST done crosses back the same way.
+The TAP's view of done (its two synchronizer flops ORed in a third) returns to ``clk`` through another two-flop synchronizer, and the results change only once done has been 0 for three cycles and that view is 0, so they are stable while the TAP can capture them with done at 1.
+A start or a reset of ``clk`` drops done at once, and a start runs March C- after the results are cleared.
 
 .. list-table::
    :header-rows: 1
