@@ -308,10 +308,11 @@ Layers over the block
 Signals are routed on M2 to M7, with M1 inside the cells.
 The grid has M1 and M2 rails along the rows, M5 and M7 straps running north and south over the whole core, and M6 ties between them.
 M8 and M9 carry only the bump mesh, with horizontal straps on M8 and vertical straps on M9.
-Each rail has two 2 um straps 3 um apart every 50 um on both layers, and the VDD and VSS pairs are 25 um apart.
+Every column of bumps has two 2 um ``VDD`` straps on its west side and two ``VSS`` straps on its east side on M9, centred 2.5 and 7.5 um from the bump centres, and every row has the same on M8 with ``VDD`` to the south.
+Each rail thus has 4 um of strap every 50 um on both layers, and every bump stands over two straps of its own rail on each layer.
 
 The top must not route over the block on M1 to M7.
-On M8 and M9 the two pairs of straps take 14 um of every 50 um and leave two lanes of 18 um, and the abstract obstructs exactly the straps.
+On M8 and M9 the four straps under each column or row of bumps take 17 um of every 50 um and leave one lane of 33 um, and the abstract obstructs exactly the straps.
 The block's parasitics were extracted with no wire above M7 but its own straps, so top-level wires in those lanes are not in the block's SPEF or timing models.
 
 Power
@@ -327,13 +328,14 @@ Its supply pins are the M9 straps of the bump mesh, and it takes its supply from
      - Bump centres (um, from the die origin)
      - Bumps
    * - ``VDD``
-     - (14.66 + 50 *i*, 14.66 + 50 *j*), *i* = 0 to 4, *j* = 0 to 3
-     - 20
+     - (24.28 + 50 *i*, 22.20 + 50 *j*), *i* = 0 to 4, *j* = 0 to 3, *i* + *j* even
+     - 10
    * - ``VSS``
-     - (39.66 + 50 *i*, 39.66 + 50 *j*), *i* = 0 to 4, *j* = 0 to 3
-     - 20
+     - (24.28 + 50 *i*, 22.20 + 50 *j*), *i* = 0 to 4, *j* = 0 to 3, *i* + *j* odd
+     - 10
 
-The bumps are 12.5 um (``VDD``) and 37.5 um (``VSS``) from the core corner on a 50 um pitch, as the specification sets (section "Floorplan"), and each stands over the two M9 straps of its rail.
+The bumps stand on one 50 um grid centred on the core, 22.12 um from its west and east edges and 20.04 um from its south and north edges, with ``VDD`` and ``VSS`` alternating in both directions as the specification sets (section "Floorplan").
+Each stands over the two M9 straps of its rail.
 The IR analysis takes each bump as an ideal supply on those two straps, so the chip's bumps must stand exactly at these places.
 
 Static IR drop must stay within 3% per rail at 1.25 times the power of each workload.

@@ -387,7 +387,8 @@ Pin channels are 4 um wide with no rows, and the pins climb to M5 to M7 over the
 The stream inputs and ``clk`` are on the west edge (M6), the output stream on the east edge (M6), and the register port, TAP and scan pins on the south edge (M5).
 
 Signals use M1 to M7.
-The grid has M1 and M2 rails, M5 and M7 straps over the whole core that also reach the memories' M4 supply pins, M6 ties, and an M8/M9 mesh on a 50 um pitch over bumps 50 um apart for each rail, VDD at (12.5 + 50 *i*, 12.5 + 50 *j*) um from the core corner and VSS 25 um further in both directions.
+The grid has M1 and M2 rails, M5 and M7 straps over the whole core that also reach the memories' M4 supply pins, M6 ties, and an M8/M9 mesh over the bumps.
+The bumps stand on one 50 um grid centred on the core, at (22.12 + 50 *i*, 20.04 + 50 *j*) um from the core corner for *i* = 0 to 4 and *j* = 0 to 3, and VDD and VSS alternate in both directions (VDD where *i* + *j* is even), so each rail has 10 bumps.
 Static IR drop must stay within 3% per rail at 1.25 times the power of each workload, which is 2.4% at the measured power.
 The memories count 4 mW (2048x39), 5 mW (256x256) and 3 mW (256x128) in the functional workload and 0.2 mW each in shift, at the slow corner, less what their Liberty views already give.
 

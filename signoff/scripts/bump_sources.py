@@ -14,20 +14,20 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: bump_sources.py BUMPS.txt > signoff/bumps.toml")
     core = None
-    shifts = None
+    shifts = {}
     points = {}
     with open(sys.argv[1]) as bumps:
         for number, line in enumerate(bumps, 1):
             words = line.split()
             if words and words[0] == "core" and len(words) == 5:
                 core = [float(word) for word in words[1:]]
-            elif words and words[0] == "straps" and len(words) > 1:
-                shifts = [float(word) for word in words[1:]]
+            elif words and words[0] == "straps" and len(words) > 2 and words[1] in ("VDD", "VSS"):
+                shifts[words[1]] = [float(word) for word in words[2:]]
             elif len(words) == 4 and words[0] in ("VDD", "VSS"):
-                if core is None or shifts is None:
-                    fail(f"{number}: a bump comes before the core and strap lines")
+                if core is None or words[0] not in shifts:
+                    fail(f"{number}: a bump comes before the core line or the straps of its net")
                 net, layer, x, y = words[0], words[1], float(words[2]), float(words[3])
-                for shift in shifts:
+                for shift in shifts[net]:
                     for offset in PAD_OFFSETS:
                         # points stay on the strap, which ends at the core edge
                         if core[1] <= y + offset <= core[3]:
