@@ -179,6 +179,16 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,447
+   * - `17 <17-bump-checkerboard.rst>`_
+     - 2153e07
+     - release 2.1 on one bump grid with the rails alternating: new layout, the sign-off's grid, power, IR, routing and DRC checks only (setup and hold are the flow's)
+     - 47,146
+     - +6.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,443
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
