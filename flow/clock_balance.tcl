@@ -129,10 +129,17 @@ set start_slack [worst_slack]
 puts $report [format "clk skew with the derates %.1f ps (%.1f ps at %s to %.1f ps at %s), bound %s ps; func worst setup %.1f ps at SS" \
     $start_skew $early [get_full_name $early_pin] $late [get_full_name $late_pin] $bound $start_slack]
 
+# Where several sinks are about equally early, no single step lowers the skew, so a step that leaves
+# the skew as it was and makes another sink the earliest is kept as well, down to 74 ps, 6 ps inside the
+# limit. Below that each such step slows many sinks for little: release 2.2 took 26 of them from 84.7 to
+# 76 ps, and 774 to reach 66 ps, which cost func 23 ps of setup. Every step slows a driver, so the steps
+# end.
+set tie_bound 74.0
 set swaps 0
 set current $start_skew
 while {$current > $bound} {
     set kept 0
+    set tie {}
     foreach name [branch $early_pin] {
         set master [slower $name]
         if {$master eq ""} continue
@@ -147,10 +154,23 @@ while {$current > $bound} {
             set kept 1
             break
         }
+        if {$tie eq "" && $current > $tie_bound && $trial <= $current + 0.05 && [get_full_name $trial_early] ne [get_full_name $early_pin]} {
+            set tie [list $name $master $old $trial $trial_early]
+        }
         swap $name $old
     }
+    if {!$kept && $tie ne ""} {
+        lassign $tie name master old trial trial_early
+        swap $name $master
+        puts $report [format "  skew %.1f -> %.1f ps: %s %s -> %s (earliest %s, now %s)" $current $trial $name [$old getName] \
+            [$master getName] [get_full_name $early_pin] [get_full_name $trial_early]]
+        set current $trial
+        set early_pin $trial_early
+        incr swaps
+        set kept 1
+    }
     if {!$kept} {
-        puts $report "  no slower driver on the branch of [get_full_name $early_pin] lowers the skew"
+        puts $report "  no slower driver on the branch of [get_full_name $early_pin] lowers the skew or moves it behind another sink"
         break
     }
 }
