@@ -779,7 +779,8 @@ $(RELEASE22_SRC)/stamp: $(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH) $(POWER_PATCH
 		$(wildcard eco/faults/*.patch eco/metal_faults/*.patch) $(FIXES_FAULTS) FORCE
 	$(call stamp,$(TOP))
 
-$(RELEASE22_SRC)/applied: $(RELEASE22_SRC)/stamp
+# The bench of either release reads the cases of release 1.4's sources, which both generate alike.
+$(RELEASE22_SRC)/applied: $(RELEASE22_SRC)/stamp | $(RELEASE14_SRC)/applied
 	$(call fixed_sources,$(RELEASE22_BUILD),$(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH) $(POWER_PATCH) $(FIXES_PATCH))
 	@cp $< $@
 
@@ -892,7 +893,7 @@ ci:
 	cat $(BUILD)/release22_function.log; \
 	exit $$status
 
-release22-function: release22-sources
+release22-function: release14-sources release22-sources
 	signoff run $(RELEASE22_SIGNOFF_CONFIG) --only design,bench,mutants,coverage
 
 eco-function: eco-sources
