@@ -723,6 +723,8 @@ power-checks:
 # The patch applies on top of the patches of its release. Release 1.4 is laid out from synthesis by the
 # grade's stages at 943 ps, with spare groups between routing and the repair stage, and release 2.2 by
 # the stages and settings of release 2.1. Both keep the outline, pins and pin order of release 1.3.
+# Release 1.4 takes the grade's M7 straps every 5.4 um as well: with them every 10.8 um its functional
+# drop came to 2.29% on VDD in the search column, against the limit of 2.4%.
 FIXES_PATCH := eco/interface_fixes.patch
 FIXES_FAULTS = $(wildcard eco/fixes_faults/*.patch)
 
@@ -732,8 +734,8 @@ RELEASE14_DESIGN_JSON := eco/release14_design.json
 RELEASE14_SIGNOFF_CONFIG := signoff/$(TOP)_release14.toml
 RELEASE14_PERIOD := 943
 RELEASE14_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE14_BUILD) DESIGN_JSON=$(RELEASE14_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(RELEASE14_PERIOD) SYNTH_EFFORT=high MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 \
-	STAMP_EXTRA="release14 $(RELEASE14_PERIOD) high" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	FUNC_PERIOD=$(RELEASE14_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 \
+	STAMP_EXTRA="release14 $(RELEASE14_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(RELEASE14_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(RELEASE14_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(RELEASE14_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(RELEASE14_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
