@@ -723,6 +723,8 @@ power-checks:
 # The patch applies on top of the patches of its release. Release 1.4 is laid out from synthesis by the
 # grade's stages at 943 ps, with spare groups between routing and the repair stage, and release 2.2 by
 # the stages and settings of release 2.1. Both keep the outline, pins and pin order of release 1.3.
+# The repair stage of release 2.2 mends setup to 15 ps, because the sign-off read the path from the
+# accumulator write enable register to accumulator 3 at -2.5 ps where the flow read it above +11.6 ps.
 # Release 1.4 takes the grade's M7 straps every 5.4 um as well: with them every 10.8 um its functional
 # drop came to 2.29% on VDD in the search column, against the limit of 2.4%.
 FIXES_PATCH := eco/interface_fixes.patch
@@ -746,7 +748,7 @@ RELEASE22_DESIGN_JSON := eco/release22_design.json
 RELEASE22_SIGNOFF_CONFIG := signoff/$(TOP)_release22.toml
 RELEASE22_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE22_BUILD) DESIGN_JSON=$(RELEASE22_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
 	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 ROUTE_HOLD_MARGIN=0 SPARE_PITCH=15 \
-	STAMP_EXTRA="release22 $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	ECO_SETUP_MARGIN=15 STAMP_EXTRA="release22 $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(RELEASE22_BUILD)/recover/recover.odb VIEWS_SPARE_MAP=$(RELEASE22_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(RELEASE22_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(RELEASE22_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
@@ -877,13 +879,14 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 # Release 1.4 is placed from its own synthesis and proved equal to its RTL, and its sources run the
 # lock, design, bench, mutant and coverage checks. Release 2.2 is placed after it for its own early
 # sign-off, while its bench, mutants and coverage run beside the flow, and their output follows at the end.
+# Both sources are written first, so that no two makes run their stamps at once.
 .PHONY: eco-function metal-function grade-function power-function release22-function
 ci:
 	@mkdir -p $(BUILD)
 	@status=0; \
 	$(MAKE) --no-print-directory release14-sources || status=1; \
 	$(MAKE) --no-print-directory release22-sources || status=1; \
-	$(MAKE) --no-print-directory release22-function > $(BUILD)/release22_function.log 2>&1 & function=$$!; \
+	signoff run $(RELEASE22_SIGNOFF_CONFIG) --only design,bench,mutants,coverage > $(BUILD)/release22_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory release14-place || status=1; \
 	$(MAKE) --no-print-directory release14-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory release14-equivalence || status=1; \
