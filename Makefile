@@ -723,8 +723,10 @@ power-checks:
 # The patch applies on top of the patches of its release. Release 1.4 is laid out from synthesis by the
 # grade's stages at 943 ps, with spare groups between routing and the repair stage, and release 2.2 by
 # the stages and settings of release 2.1. Both keep the outline, pins and pin order of release 1.3.
-# The repair stage of release 2.2 mends setup to 15 ps, because the sign-off read the path from the
-# accumulator write enable register to accumulator 3 at -2.5 ps where the flow read it above +11.6 ps.
+# The repair stage of release 2.2 mends setup to 25 ps, because the sign-off, with the wires at their
+# maximum resistance and capacitance, read the paths from the accumulator write enable register across
+# the die to the memories 14 to 21 ps slower than the flow: -2.5 ps against +11.6 ps, and then -0.9 ps
+# against +15.5 ps with a margin of 15 ps.
 # Release 1.4 takes the grade's M7 straps every 5.4 um as well: with them every 10.8 um its functional
 # drop came to 2.29% on VDD in the search column, against the limit of 2.4%.
 FIXES_PATCH := eco/interface_fixes.patch
@@ -748,7 +750,7 @@ RELEASE22_DESIGN_JSON := eco/release22_design.json
 RELEASE22_SIGNOFF_CONFIG := signoff/$(TOP)_release22.toml
 RELEASE22_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE22_BUILD) DESIGN_JSON=$(RELEASE22_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
 	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 ROUTE_HOLD_MARGIN=0 SPARE_PITCH=15 \
-	ECO_SETUP_MARGIN=15 STAMP_EXTRA="release22 $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
+	ECO_SETUP_MARGIN=25 STAMP_EXTRA="release22 $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(RELEASE22_BUILD)/recover/recover.odb VIEWS_SPARE_MAP=$(RELEASE22_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(RELEASE22_BUILD)/final/spare_cells.txt \
 	IMAGE_OPTIONS='-rd added=$(abspath $(RELEASE22_BUILD)/final/spare_cells.txt) -rd added_label="spare cells"'
