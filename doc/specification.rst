@@ -293,7 +293,7 @@ CONTROL writes and status reads cross under four-phase handshakes that the ``reg
 Four-phase handshakes recover from a reset of either side alone, so no reset needs to outlast a transfer of the other domain.
 The ``clk`` side takes a CONTROL write or status read only out of reset, and its acknowledge is not cleared by the reset, so a transfer that meets a reset of ``clk`` is taken once and answered with the value that it took.
 The BIST start crosses from ``tck`` through a two-flop synchronizer that no reset clears, and BIST done crosses back the same way.
-The TAP's view of done (its two synchronizer flops ORed in a third) returns to ``clk`` through another two-flop synchronizer, and the results change only once done has been 0 for three cycles and that view is 0, so they are stable while the TAP can capture them with done at 1.
+The TAP toggles a flop at every ``tck`` edge, which ``clk`` takes through a two-flop synchronizer to count the edges, and the results change only once four ``tck`` edges have passed since done fell, so they are stable while the TAP can capture them with done at 1 (its synchronized done falls by the third edge).
 A start or a reset of ``clk`` drops done at once, and a start runs March C- after the results are cleared.
 
 .. list-table::
@@ -431,6 +431,8 @@ Budgets
      - 40% of their clock
    * - Crossings and asynchronous inputs
      - one ``clk`` period (943 ps)
+   * - ``rst_n`` into ``cur_tready``, ``ref_tready`` and ``out_tvalid``
+     - 943 ps less 150 ps outside before the pin and the 425 ps output budget, 368 ps (258 ps at 833 ps)
    * - Search throughput
      - 2,400 lane-cycles a block (372 cycles at six lanes)
    * - Propagation throughput

@@ -87,7 +87,7 @@ diff -ruN a/rtl/lookahead.sv b/rtl/lookahead.sv
    // memory bist and test access port
    logic         bist_start;
    logic         bist_done;
-+  logic         bist_done_view;
++  logic         tck_tick;
    logic [11:0]  bist_fail;
    logic [131:0] bist_fail_address;
    logic         bist_enable;
@@ -95,7 +95,7 @@ diff -ruN a/rtl/lookahead.sv b/rtl/lookahead.sv
      .bist_active         (bist_active),
      .status_bist_running (status_bist_running),
      .bist_done           (bist_done),
-+    .bist_done_view      (bist_done_view),
++    .tck_tick            (tck_tick),
      .bist_fail           (bist_fail),
      .bist_fail_address   (bist_fail_address),
      .bist_enable         (bist_enable),
@@ -103,7 +103,7 @@ diff -ruN a/rtl/lookahead.sv b/rtl/lookahead.sv
      .tdo               (tdo),
      .bist_start        (bist_start),
      .bist_done         (bist_done),
-+    .bist_done_view    (bist_done_view),
++    .tck_tick          (tck_tick),
      .bist_fail         (bist_fail),
      .bist_fail_address (bist_fail_address)
    );
@@ -114,11 +114,11 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
    input  logic         rst_n,
    input  logic         test_mode,
    input  logic         bist_start,
-+  input  logic         bist_done_view,
++  input  logic         tck_tick,
  
    output logic         bist_active,
    output logic         status_bist_running,
-@@ -40,8 +41,31 @@
+@@ -40,8 +41,33 @@
    logic start_armed;
    logic start;
    logic running;
@@ -127,31 +127,33 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
 -  assign start = start_sync && start_armed && !test_mode && !running;
 +  assign start = start_sync && start_armed && !test_mode && !running && !start_pending;
 +
-+  // the TAP's view of done, back in clk
-+  logic done_view_sync;
++  // tck edges from the TAP
++  logic tick_sync;
++  logic tick_seen;
 +
-+  sync_2ff u_done_view_sync (
++  sync_2ff u_tick_sync (
 +    .clk      (clk),
-+    .data_in  (bist_done_view),
-+    .data_out (done_view_sync)
++    .data_in  (tck_tick),
++    .data_out (tick_sync)
 +  );
 +
-+  // The results change only once done has been low for three cycles and the TAP no longer sees it,
-+  // because a capture takes them whenever its own copy of done is 1. A start or a reset drops done
-+  // at once and clears the results only then, and a start runs after that clear.
-+  logic [1:0] done_low_cycles;
++  // A capture takes the results whenever the TAP's synchronized done is 1, and that copy falls only
++  // at the third tck edge after done, so the results change only after four tck edges have been
++  // seen since done fell (one may have been on its way). A start or a reset drops done at once and
++  // clears the results only then, and a start runs after that clear.
++  logic [2:0] tck_edges;
 +  logic       results_stale;
 +  logic       results_free;
 +  logic       results_clear;
 +  logic       launch;
 +
-+  assign results_free  = !bist_done && done_low_cycles == 2'd3 && !done_view_sync;
++  assign results_free  = !bist_done && tck_edges == 3'd4;
 +  assign results_clear = (results_stale || start_pending) && results_free;
 +  assign launch        = start_pending && results_free;
  
    // march sequence state
    logic [2:0]  element;
-@@ -83,7 +107,7 @@
+@@ -83,7 +109,7 @@
    assign last_operation = element == 3'd5 && element_end;
  
    always_ff @(posedge clk) begin
@@ -160,7 +162,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
        element <= 3'd0;
        address <= 11'd0;
        second  <= 1'b0;
-@@ -110,8 +134,8 @@
+@@ -110,8 +136,8 @@
    assign short_active = address[10:8] == 3'd0;
  
    assign bist_enable         = running;
@@ -171,7 +173,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
    assign bist_we             = write;
    assign bist_ce_2048        = issuing;
    assign bist_addr_2048      = address;
-@@ -187,7 +211,8 @@
+@@ -187,7 +213,8 @@
        compare_short <= 1'b0;
        error       <= '0;
        bist_done   <= 1'b0;
@@ -181,7 +183,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
      end else begin
        start_armed <= !start_sync;
        check_long  <= issuing && !write;
-@@ -197,10 +222,12 @@
+@@ -197,10 +224,12 @@
        error       <= mismatch;
  
        if (start) begin
@@ -198,7 +200,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
        end else begin
          if (issuing && last_operation) begin
            issuing <= 1'b0;
-@@ -209,8 +236,28 @@
+@@ -209,8 +238,30 @@
            running   <= 1'b0;
            bist_done <= 1'b1;
          end
@@ -212,14 +214,16 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
 +  end
 +
 +  always_ff @(posedge clk) begin
++    tick_seen <= tick_sync;
++
 +    if (!rst_n || bist_done) begin
-+      done_low_cycles <= 2'd0;
-+    end else if (done_low_cycles != 2'd3) begin
-+      done_low_cycles <= done_low_cycles + 2'd1;
++      tck_edges <= 3'd0;
++    end else if (tick_sync != tick_seen && tck_edges != 3'd4) begin
++      tck_edges <= tck_edges + 3'd1;
 +    end
 +  end
 +
-+  // fail bits, kept through a reset until the TAP no longer sees done
++  // fail bits, kept through a reset until the results may change
 +  always_ff @(posedge clk) begin
 +    if (results_clear) begin
 +      bist_fail <= '0;
@@ -228,7 +232,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
      end
    end
  
-@@ -220,16 +267,16 @@
+@@ -220,16 +271,16 @@
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < 4; i++) begin
@@ -295,35 +299,26 @@ diff -ruN a/rtl/tap_controller.sv b/rtl/tap_controller.sv
  
    output logic         bist_start,
    input  logic         bist_done,
-+  output logic         bist_done_view,
++  output logic         tck_tick,
    input  logic [11:0]  bist_fail,
    input  logic [131:0] bist_fail_address
  );
-@@ -91,16 +92,20 @@
-   assign select_status  = instruction == INSTRUCTION_BIST_STATUS;
- 
-   // bist done from clk, qualifies the status capture
-+  // The view goes back to clk, which keeps the results until it falls, so that a capture that
-+  // still sees done never takes results that a reset or a start has cleared.
-   logic done_meta;
-   logic done_sync;
- 
-   always_ff @(posedge tck or negedge trst_n) begin
-     if (!trst_n) begin
--      done_meta <= 1'b0;
--      done_sync <= 1'b0;
-+      done_meta      <= 1'b0;
-+      done_sync      <= 1'b0;
-+      bist_done_view <= 1'b0;
-     end else begin
--      done_meta <= bist_done;
--      done_sync <= done_meta;
-+      done_meta      <= bist_done;
-+      done_sync      <= done_meta;
-+      bist_done_view <= bist_done || done_meta;
+@@ -104,6 +105,15 @@
      end
    end
  
++  // tck edges for clk, which counts them before it changes the results
++  always_ff @(posedge tck or negedge trst_n) begin
++    if (!trst_n) begin
++      tck_tick <= 1'b0;
++    end else begin
++      tck_tick <= !tck_tick;
++    end
++  end
++
+   // data registers
+   logic                   bypass_shift;
+   logic                   control_shift;
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
