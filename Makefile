@@ -727,6 +727,8 @@ power-checks:
 # maximum resistance and capacitance, read the paths from the accumulator write enable register across
 # the die to the memories 14 to 21 ps slower than the flow: -2.5 ps against +11.6 ps, and then -0.9 ps
 # against +15.5 ps with a margin of 15 ps.
+# Release 1.4 repairs hold to 10 ps, because the sign-off read the shift port path from ref_tdata[3] at
+# -0.3 ps at FF where the flow read +5.2 ps.
 # Release 1.4 takes the grade's M7 straps every 5.4 um as well: with them every 10.8 um its functional
 # drop came to 2.29% on VDD in the search column, against the limit of 2.4%.
 FIXES_PATCH := eco/interface_fixes.patch
@@ -738,7 +740,7 @@ RELEASE14_DESIGN_JSON := eco/release14_design.json
 RELEASE14_SIGNOFF_CONFIG := signoff/$(TOP)_release14.toml
 RELEASE14_PERIOD := 943
 RELEASE14_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE14_BUILD) DESIGN_JSON=$(RELEASE14_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(RELEASE14_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 \
+	FUNC_PERIOD=$(RELEASE14_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 ECO_HOLD_MARGIN=10 \
 	STAMP_EXTRA="release14 $(RELEASE14_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(RELEASE14_BUILD)/spares/spares.odb VIEWS_SPARE_MAP=$(RELEASE14_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(RELEASE14_BUILD)/final/spare_cells.txt \
