@@ -924,7 +924,8 @@ power-function: power-sources
 # part runs, and the target fails after the last one if any failed. SIGNOFF_FLAGS=--record renews the
 # releases' rows of runs/signoff.csv. SIGNOFF_JOBS bounds the cores of each run, since the planted
 # faults each build the bench at once and 17 of them overran 47 GB on 15 cores at 8 jobs. make
-# signoff-all signs off the older releases, whose rules stay in this file.
+# signoff-release14 and make signoff-release22 run one release's part alone, and make signoff-all
+# signs off the older releases, whose rules stay in this file.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 5
 SPARE_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
@@ -948,18 +949,30 @@ signoff-inputs: release14-views release22-views
 
 signoff: signoff-inputs
 	@status=0; \
-	{ s=0; \
-		signoff run $(RELEASE22_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || s=1; \
-		signoff run $(RELEASE22_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || s=1; \
-		$(MAKE) --no-print-directory release22-checks || s=1; \
-		$(MAKE) --no-print-directory release22-ir-views || s=1; \
-		exit $$s; } > $(BUILD)/signoff_release22.log 2>&1 & release22=$$!; \
+	$(MAKE) --no-print-directory signoff-release22 SIGNOFF_BUILT=1 > $(BUILD)/signoff_release22.log 2>&1 & release22=$$!; \
+	$(MAKE) --no-print-directory signoff-release14 SIGNOFF_BUILT=1 || status=1; \
+	wait $$release22 || status=1; \
+	cat $(BUILD)/signoff_release22.log; \
+	exit $$status
+
+# one release's part of make signoff, for a change that only that release's layout reads
+# Under make signoff, which has built both layouts, the two do not look at their sources again, so that
+# no two makes run the stamps of release 1.4's sources at once.
+.PHONY: signoff-release14 signoff-release22
+signoff-release14: $(if $(SIGNOFF_BUILT),,release14-views)
+	@status=0; \
 	signoff run $(RELEASE14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(RELEASE14_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory release14-checks || status=1; \
 	$(MAKE) --no-print-directory release14-ir-views || status=1; \
-	wait $$release22 || status=1; \
-	cat $(BUILD)/signoff_release22.log; \
+	exit $$status
+
+signoff-release22: $(if $(SIGNOFF_BUILT),,release22-views)
+	@status=0; \
+	signoff run $(RELEASE22_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(RELEASE22_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory release22-checks || status=1; \
+	$(MAKE) --no-print-directory release22-ir-views || status=1; \
 	exit $$status
 
 signoff-all: views eco-views spare-views metal-synth metal-views grade-views power-views
