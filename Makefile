@@ -940,7 +940,8 @@ METAL_CHECKS = CHECK_NETLIST=$(METAL_BUILD)/final/$(TOP).v CHECK_DEF=$(METAL_BUI
 	CHECKS=$(METAL_BUILD)/checks SPARE_DEF=$(METAL_BUILD)/final/$(TOP).def SPARE_USED=$(METAL_BUILD)/edit/spare_map.tsv \
 	MASK_BEFORE=$(SPARE_BUILD)/final/$(TOP).gds MASK_AFTER=$(METAL_BUILD)/final/$(TOP).gds
 .PHONY: grade-ir-views power-ir-views signoff signoff-all signoff-inputs eco-checks eco-ir-views spare-checks spare-ir-views metal-checks metal-ir-views
-signoff-inputs: release14-views release22-views
+# The sign-off of both releases holds their outline and pins to release 2.1's final DEF.
+signoff-inputs: release14-views release22-views power-final
 	@for build in $(RELEASE14_BUILD) $(RELEASE22_BUILD); do \
 		python3 signoff/scripts/bump_sources.py $$build/pdn/bumps.txt > $$build/pdn/bumps.toml; \
 		cmp -s $$build/pdn/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not match the grid of \
@@ -959,7 +960,7 @@ signoff: signoff-inputs
 # Under make signoff, which has built both layouts, the two do not look at their sources again, so that
 # no two makes run the stamps of release 1.4's sources at once.
 .PHONY: signoff-release14 signoff-release22
-signoff-release14: $(if $(SIGNOFF_BUILT),,release14-views)
+signoff-release14: $(if $(SIGNOFF_BUILT),,release14-views power-final)
 	@status=0; \
 	signoff run $(RELEASE14_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(RELEASE14_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -967,7 +968,7 @@ signoff-release14: $(if $(SIGNOFF_BUILT),,release14-views)
 	$(MAKE) --no-print-directory release14-ir-views || status=1; \
 	exit $$status
 
-signoff-release22: $(if $(SIGNOFF_BUILT),,release22-views)
+signoff-release22: $(if $(SIGNOFF_BUILT),,release22-views power-final)
 	@status=0; \
 	signoff run $(RELEASE22_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(RELEASE22_SIGNOFF_CONFIG) -D workload=shift -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

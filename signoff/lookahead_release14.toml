@@ -13,9 +13,9 @@ def = "$final/lookahead.def"
 gds = "$final/lookahead.gds"
 
 [frozen]
-start = "flow/release13_outline.def"
+start = "build/v2.1/final/lookahead.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is a new layout of the release 1.3 function with the interface fixes, in the outline and pins of release 1.3, which the floorplan takes"
+reason = "release 1.4 is a new layout of the release 1.3 function with the interface fixes, in the outline and pins of release 1.3, which its floorplan takes; release 2.1's layout, built by make from the same outline and pins and held to them by the sign-offs of releases 2.0 and 2.1, stands for release 1.3, whose layout is no longer built"
 
 [[mode]]
 name = "func"

@@ -13,9 +13,9 @@ def = "$final/lookahead.def"
 gds = "$final/lookahead.gds"
 
 [frozen]
-start = "flow/release13_outline.def"
+start = "build/v2.1/final/lookahead.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a new layout of the release 2.1 function with the interface fixes, in the outline and pins of releases 1.3, 2.0 and 2.1, which the floorplan takes"
+reason = "release 2.2 is a new layout of the release 2.1 function with the interface fixes; only its outline and pins are held to release 2.1"
 
 [[mode]]
 name = "func"
