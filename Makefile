@@ -727,6 +727,8 @@ power-checks:
 # maximum resistance and capacitance, read the paths from the accumulator write enable register across
 # the die to the memories 14 to 21 ps slower than the flow: -2.5 ps against +11.6 ps, and then -0.9 ps
 # against +15.5 ps with a margin of 15 ps.
+# Release 2.2 places its spare groups on the 14 um lattice of releases 1.2, 1.4 and 2.0, because on release
+# 2.1's 15 um lattice its layout left a logic cell 20.08 um from the nearest full group, against 20 um.
 # Release 1.4 repairs hold to 10 ps, because the sign-off read the shift port path from ref_tdata[3] at
 # -0.3 ps at FF where the flow read +5.2 ps.
 # Release 1.4 takes the grade's M7 straps every 5.4 um as well: with them every 10.8 um its functional
@@ -751,7 +753,7 @@ RELEASE22_SRC := $(RELEASE22_BUILD)/src
 RELEASE22_DESIGN_JSON := eco/release22_design.json
 RELEASE22_SIGNOFF_CONFIG := signoff/$(TOP)_release22.toml
 RELEASE22_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE22_BUILD) DESIGN_JSON=$(RELEASE22_DESIGN_JSON) FLOW_SDC=$(GRADE_SDC) \
-	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 ROUTE_HOLD_MARGIN=0 SPARE_PITCH=15 \
+	FUNC_PERIOD=$(GRADE_PERIOD) SYNTH_EFFORT=high M7_PITCH=5.4 MEMORY_FEED_FAR_REACH=180 CLOCK_BALANCE=66 ROUTE_HOLD_MARGIN=0 SPARE_PITCH=14 \
 	ECO_SETUP_MARGIN=25 STAMP_EXTRA="release22 $(GRADE_PERIOD) high 5.4" OUTLINE_DEF=$(GRADE_OUTLINE) \
 	REPAIR_INPUT=$(RELEASE22_BUILD)/recover/recover.odb VIEWS_SPARE_MAP=$(RELEASE22_BUILD)/spares/spare_map.tsv \
 	IMAGE_INPUTS=$(RELEASE22_BUILD)/final/spare_cells.txt \
