@@ -213,6 +213,33 @@ Release 2.1 is release 2.0's function and period at lower power (specification, 
 The bumps stay on M8 and M9 at a 50 um pitch.
 The functional workload draws 76.4 mW at SS in place of 84.3 mW (runs 15 and 16, with the memories counted at 52.30 mW in place of 51.34 mW), and the shift workload 11.95 mW in place of 12.73 mW (run 16), so the chip's supply budget for each engine of this grade falls by that much. The block's own IR drop is at most 1.81% of the supply in func (VDD; VSS 1.35%) and 0.32% in shift (VSS), which leaves the chip 0.74% of the 3% budget at 1.25 x power on VDD in func (``ir/ir_func.txt``).
 
+Releases 1.4 and 2.2 views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4 and 2.2 are to take the places of releases 1.3 and 2.1 in the chip, once signed off.
+Each is its release's function with the interface fixes (``eco/interface_fixes.patch``), laid out anew from synthesis in the outline, memory places, pins, pin layers and pin order of release 1.3, which their sign-off holds them to, on the bump grid of section "Power".
+``make release14-views`` and ``make release22-views`` write their views, with the same file names, into ``v1.4/views/files`` and ``v2.2/views/files`` in the build folder, and ``make signoff`` adds their IR drop (``make release14-ir-views``, ``make release22-ir-views``) and release 2.2's power breakdown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change from releases 1.3 and 2.1
+   * - ``lookahead.lef``
+     - none in the outline, the signal pins and their layers; the M9 power pins follow the new bump grid, and the obstructions the new layout
+   * - ``lookahead.gds``, ``lookahead.v``, ``lookahead_slow.spef``, ``lookahead_fast.spef``
+     - new layouts of the patched RTL, with their own clock trees and spares, and M7 straps every 5.4 um in both grades
+   * - ``lookahead_slow.lib``, ``lookahead_fast.lib``
+     - written from the new layouts, at 943 ps and 833 ps
+   * - ``lookahead_func.sdc``, ``lookahead_bist.sdc``, ``lookahead_capture.sdc``, ``lookahead_shift.sdc``
+     - ``rst_n`` is held, from the pin, to one ``clk`` period less its 150 ps input budget and the 425 ps output budget into those three outputs in func and bist
+   * - ``lookahead_scan_chains.tsv``
+     - new chains, of 695 to 696 flops (11,129) in release 1.4 and 699 to 700 (11,194) in release 2.2; the scan ports, groups and stagger order are unchanged
+   * - ``lookahead_spares.tsv``
+     - new spare maps, 63 groups on a 14 um lattice in each, none used
+
+The chip must place its bumps at the new places of section "Power", and must assert ``rst_n`` and ``reg_rst_n`` synchronously to their clocks (section "Resets").
+
 Outline
 -------
 
@@ -388,7 +415,8 @@ The drops of the levels of a hierarchy add, so the top (package, bumps and the c
      - 2.39
 
 Percentages are of the 0.63 V supply on both rails.
-The runs are the sign-off runs of release 1.0 (run 07).
+The runs are the sign-off runs of release 1.0 (run 07), on the earlier grid, whose bumps of the two rails stood 35.4 um apart.
+On the grid of this section, release 2.2's layout of run 18 drops 1.89% on ``VDD`` and 2.06% on ``VSS`` in func at 77.0 mW, which leaves the top 0.64% and 0.42%, and release 2.1's layout of run 17 drops 0.34% and 0.40% in shift.
 The functional workload leaves the top 0.42% (2.6 mV) on ``VSS`` and 0.90% (5.7 mV) on ``VDD``.
 The worst drop lies in the strip under the west bank on ``VSS`` (64.4, 9.2 um) and beside the clock buffer of band 2 at the north edge on ``VDD`` (75.4, 191.4 um), and ``make ir-views`` writes each workload's drop map.
 Power is that of one block at the slow corner, with the activity of the bench's workload runs (``test=workload``, and ``test=shift`` at 2.5 ns).

@@ -2,11 +2,34 @@ Release notes
 =============
 
 The lookahead block is released in two grades of one function.
-Releases 1.0 to 1.3 run at 1.06 GHz (943 ps), and each release after 1.0 is a change of the final database of the one before it.
+Releases 1.0 to 1.3 run at 1.06 GHz (943 ps), and each release from 1.1 to 1.3 is a change of the final database of the one before it.
 Release 2.0 is a 1.2 GHz grade (833 ps), laid out anew from synthesis in the outline and pins of release 1.3, and release 2.1 is the same grade at lower power in the outline and pins of release 2.0.
+Releases 1.4 and 2.2 are releases 1.3 and 2.1 with four interface fixes, each laid out anew from synthesis in the outline and pins of release 1.3, on a bump grid of 50 um pitch with the rails alternating.
 The routed block is 248.56 x 194.40 um (48,320 um2).
 
-The following work is closed: the specification, interface, integration notes and review tables, the reference model, the RTL at six lanes (frozen, with the release 1.1 change as a patch), the self-checking bench with every review case, planted fault and mutant survivor answered, constraints for the four modes, the flow to a routed GDS with a repair stage and 0 router violations, the release 1.1 change, the release 1.2 spares and the release 1.3 metal-only change as stages on the database before them, the 1.2 GHz grade as a layout of its own in the release 1.3 outline and pins, the hand-off views of each release with the IR results of both workloads, and the whole sign-off of each release.
+The following work is closed: the specification, interface, integration notes and review tables, the reference model, the RTL at six lanes (frozen, with each later change as a patch), the self-checking bench with every review case, planted fault and mutant survivor answered or listed, constraints for the four modes, the flow to a routed GDS with a repair stage and 0 router violations, the release 1.1 change, the release 1.2 spares and the release 1.3 metal-only change as stages on the database before them, the 1.2 GHz grade as a layout of its own in the release 1.3 outline and pins, the hand-off views of each release with the IR results of both workloads, and the whole sign-off of each release up to 2.1.
+
+Releases 1.4 and 2.2
+--------------------
+
+Releases 1.4 and 2.2 are to take the places of releases 1.3 and 2.1 in the chip, with the same function, periods, outline, pins and pin order.
+Their RTL, bench and case changes are the patch ``eco/interface_fixes.patch`` on top of the patches of releases 1.3 and 2.1, and each fix has a planted fault in ``eco/fixes_faults`` that the bench fails (``tb/README.rst``).
+
+* The previous-frame stream drops a stray beat (``tuser`` at 0 while it waits for the first beat of a frame) and sets the format error, as the current stream does. Before, ``ref_tready`` stayed 0 for such beats until the next frame started, which then took them as its first rows, and a stray beat after the last frame stalled its source.
+* A CONTROL write or a STATUS, PERF_BLOCK or PERF_PROPAGATE read that meets a reset of ``clk`` is taken once, before or after it, and answered with what it took. Before, the ``clk`` side took it again in every cycle of the reset and a read returned the status of the logic in reset.
+* The BIST results change only after four ``tck`` edges have passed since done fell, so a BIST_STATUS capture reads the old results with done at 1 or all zeros. Before, a capture just after ``rst_n`` or a start could read done at 1 with the results cleared, a passing run.
+* The chip asserts ``rst_n`` and ``reg_rst_n`` synchronously to their clocks (``rst_n`` at most 150 ps after the edge), and func and bist time ``rst_n`` into ``cur_tready``, ``ref_tready`` and ``out_tvalid``, which it forces to 0 within the cycle; ``make check-reset-paths`` holds both reset pins to their outputs. Before, no mode timed that path, and the handshakes could fall at any time of the cycle.
+* The bumps stand on one 50 um grid with ``VDD`` and ``VSS`` alternating, 10 for each rail, and the M8 and M9 straps are built over them (integration notes, section "Power"; run 17). Before, the bumps of the two rails stood 35.4 um apart.
+
+Release 1.4 is built by the grade's stages at 943 ps in ``build/v1.4``, and release 2.2 by release 2.1's in ``build/v2.2``, with the repair stage mending setup to 25 ps because the sign-off's maximum wire parasitics read the write enable paths to the accumulators up to 21 ps slower than the flow.
+Both take M7 straps every 5.4 um, and the clock balance keeps steps that move the earliest sink behind another at equal skew down to 74 ps (run 18).
+
+Release 2.2 places its spares on the 14 um lattice, since release 2.1's 15 um lattice left a logic cell 20.08 um from a full group, and release 1.4 repairs hold to 10 ps, since the sign-off read -0.3 ps on a shift port path that the flow read at +5.2 ps.
+Both sign-offs hold the outline and pins to release 2.1's final DEF, which ``make signoff`` builds.
+
+Releases 1.4 and 2.2 are not signed off.
+At 8b94cc3 the project's own scripts and the sign-off's slack check pass on both final layouts, and the other sign-off checks passed in whole runs of earlier layouts of the same RTL, but no whole sign-off of the final layouts has finished, and no release run has been made (run 18, which gives every figure so far).
+The standard-cell utilization is 53.51% in release 1.4 and 54.41% in release 2.2, and ``runs/layout-1.4.png`` and ``runs/layout-2.2.png`` show the layouts.
 
 Release 1.0
 -----------

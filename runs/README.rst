@@ -189,6 +189,26 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,443
+   * - `18 <18-interface-fixes.rst>`_
+     - 8b94cc3
+     - release 1.4: the interface fixes, laid out from synthesis on the 50 um bump grid; project scripts and sign-off slack on the final layout, whole sign-off not finished
+     - 47,255
+     - +51.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,286
+   * - `18 <18-interface-fixes.rst>`_
+     - 8b94cc3
+     - release 2.2: the same on release 2.1; whole sign-off of func on the layout of 1cb92fd (29 of 30 checks, frozen on an outline DEF), project scripts and sign-off slack on the final layout
+     - 47,121
+     - +22.3
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 9,444
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
