@@ -28,7 +28,7 @@ Release 2.2 places its spares on the 14 um lattice, since release 2.1's 15 um la
 Both sign-offs hold the outline and pins to release 2.1's final DEF, which ``make signoff`` builds.
 
 Releases 1.4 and 2.2 are not signed off.
-At 8b94cc3 the project's own scripts and the sign-off's slack check pass on both final layouts, and the other sign-off checks passed in whole runs of earlier layouts of the same RTL, but no whole sign-off of the final layouts has finished, and no release run has been made (run 18, which gives every figure so far).
+At 8b94cc3 the project's own scripts and the sign-off's slack check pass on both final layouts, and the other sign-off checks of release 2.2 passed in a whole run of an earlier layout of the same RTL; release 1.4 has not yet been through gate-level simulation, DRC or its planted faults, no whole sign-off of the final layouts has finished, and no release run has been made (run 18, which gives every figure so far).
 The standard-cell utilization is 53.51% in release 1.4 and 54.41% in release 2.2, and ``runs/layout-1.4.png`` and ``runs/layout-2.2.png`` show the layouts.
 
 Release 1.0
