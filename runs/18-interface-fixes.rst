@@ -2,7 +2,7 @@ Run 18: releases 1.4 and 2.2, the interface fixes on the 50 um bump grid
 ========================================================================
 
 Releases 1.4 and 2.2 are releases 1.3 and 2.1 with ``eco/interface_fixes.patch``, each laid out from synthesis in the outline and pins of release 1.3 on the bump grid of run 17.
-This run took them through their first whole sign-offs, which found four more faults of the RTL, the layouts and the sign-off configuration, and left them with no whole sign-off of the final layouts yet; release 2.2 has passed every check in some run, and release 1.4 every check but gate-level simulation, DRC and its planted faults, which have not run on it.
+This run took them through their first whole sign-offs, which found four more faults of the RTL, the layouts and the sign-off configuration, and left them with no whole sign-off of the final layouts yet; release 2.2 has passed every check in some run of the functional workload, and release 1.4 every check but gate-level simulation, DRC and its planted faults, which have not run on it.
 
 The fixes
 ---------
