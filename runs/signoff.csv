@@ -199,6 +199,26 @@ lookahead-release14-func,setup_slack_ns,0.05142
 lookahead-release14-func,synth_cells,47361
 lookahead-release14-func,timed_endpoints,114896
 lookahead-release14-func,wire_length_um,628189
+lookahead-release14-shift,bench_block_cycles,372
+lookahead-release14-shift,bench_cycles,132997
+lookahead-release14-shift,bench_lanes,6
+lookahead-release14-shift,bench_propagate_cycles,8
+lookahead-release14-shift,bench_shift_from_ns,38
+lookahead-release14-shift,bench_shift_to_ns,3695
+lookahead-release14-shift,block_lane_cycles,2232
+lookahead-release14-shift,cell_area_um2,9285.62
+lookahead-release14-shift,core_area_um2,46425.5
+lookahead-release14-shift,die_area_um2,48320.5
+lookahead-release14-shift,excepted_endpoints,4308
+lookahead-release14-shift,exceptions,20
+lookahead-release14-shift,hold_slack_ns,0.005496
+lookahead-release14-shift,max_delays_ns,1.736
+lookahead-release14-shift,period_ns,0.943
+lookahead-release14-shift,power_mw,12.361
+lookahead-release14-shift,setup_slack_ns,0.05142
+lookahead-release14-shift,synth_cells,47361
+lookahead-release14-shift,timed_endpoints,114896
+lookahead-release14-shift,wire_length_um,628189
 lookahead-release22-func,bench_block_cycles,372
 lookahead-release22-func,bench_cycles,133030
 lookahead-release22-func,bench_lanes,6
@@ -219,6 +239,26 @@ lookahead-release22-func,setup_slack_ns,0.022319
 lookahead-release22-func,synth_cells,47136
 lookahead-release22-func,timed_endpoints,115513
 lookahead-release22-func,wire_length_um,636961
+lookahead-release22-shift,bench_block_cycles,372
+lookahead-release22-shift,bench_cycles,133030
+lookahead-release22-shift,bench_lanes,6
+lookahead-release22-shift,bench_propagate_cycles,8
+lookahead-release22-shift,bench_shift_from_ns,36
+lookahead-release22-shift,bench_shift_to_ns,3693
+lookahead-release22-shift,block_lane_cycles,2232
+lookahead-release22-shift,cell_area_um2,9443.68
+lookahead-release22-shift,core_area_um2,46425.5
+lookahead-release22-shift,die_area_um2,48320.5
+lookahead-release22-shift,excepted_endpoints,4816
+lookahead-release22-shift,exceptions,20
+lookahead-release22-shift,hold_slack_ns,0.003013
+lookahead-release22-shift,max_delays_ns,1.516
+lookahead-release22-shift,period_ns,0.833
+lookahead-release22-shift,power_mw,11.9556
+lookahead-release22-shift,setup_slack_ns,0.022319
+lookahead-release22-shift,synth_cells,47136
+lookahead-release22-shift,timed_endpoints,115513
+lookahead-release22-shift,wire_length_um,636961
 lookahead-shift,bench_block_cycles,372
 lookahead-shift,bench_cycles,132997
 lookahead-shift,bench_lanes,6
