@@ -368,7 +368,7 @@ The IR analysis takes each bump as an ideal supply on those two straps, so the c
 Static IR drop must stay within 3% per rail at 1.25 times the power of each workload.
 Static drop is proportional to power, so that is 2.4% at the measured power, and the drop at 1.25 times the power is 1.25 times the measured drop.
 The drops of the levels of a hierarchy add, so the top (package, bumps and the chip's grid down to the block's M9 straps) may drop no more than 3% less the block's share.
-``make ir-views`` computes every column of the table below from a sign-off run's output.
+``make release14-ir-views`` and ``make release22-ir-views`` compute every column of the table below from a sign-off run's output, on the bumps of this section.
 
 .. list-table::
    :header-rows: 1
@@ -382,43 +382,74 @@ The drops of the levels of a hierarchy add, so the top (package, bumps and the c
      - Drop at 1.25 x power (%)
      - Left for the top (%)
    * - functional
-     - lookahead-func
-     - 74.7
+     - lookahead-release14-func
+     - 75.0
      - ``VDD``
-     - 10.59
-     - 1.68
-     - 2.10
-     - 0.90
+     - 12.95
+     - 2.06
+     - 2.57
+     - 0.43
    * - functional
-     - lookahead-func
-     - 74.7
+     - lookahead-release14-func
+     - 75.0
      - ``VSS``
-     - 13.02
-     - 2.07
+     - 12.93
+     - 2.05
+     - 2.57
+     - 0.43
+   * - shift, 2.5 ns
+     - lookahead-release14-shift
+     - 12.4
+     - ``VDD``
+     - 2.21
+     - 0.35
+     - 0.44
+     - 2.56
+   * - shift, 2.5 ns
+     - lookahead-release14-shift
+     - 12.4
+     - ``VSS``
+     - 2.38
+     - 0.38
+     - 0.47
+     - 2.53
+   * - functional
+     - lookahead-release22-func
+     - 77.0
+     - ``VDD``
+     - 11.88
+     - 1.89
+     - 2.36
+     - 0.64
+   * - functional
+     - lookahead-release22-func
+     - 77.0
+     - ``VSS``
+     - 12.99
+     - 2.06
      - 2.58
      - 0.42
    * - shift, 2.5 ns
-     - lookahead-shift
-     - 12.2
+     - lookahead-release22-shift
+     - 12.0
      - ``VDD``
-     - 2.25
-     - 0.36
-     - 0.45
-     - 2.55
+     - 2.37
+     - 0.38
+     - 0.47
+     - 2.53
    * - shift, 2.5 ns
-     - lookahead-shift
-     - 12.2
+     - lookahead-release22-shift
+     - 12.0
      - ``VSS``
-     - 3.06
-     - 0.49
-     - 0.61
-     - 2.39
+     - 2.59
+     - 0.41
+     - 0.51
+     - 2.49
 
 Percentages are of the 0.63 V supply on both rails.
-The runs are the sign-off runs of release 1.0 (run 07), on the earlier grid, whose bumps of the two rails stood 35.4 um apart.
-On the grid of this section, release 2.2's layout of run 18 drops 1.89% on ``VDD`` and 2.06% on ``VSS`` in func at 77.0 mW, which leaves the top 0.64% and 0.42%, and release 2.1's layout of run 17 drops 0.34% and 0.40% in shift.
-The functional workload leaves the top 0.42% (2.6 mV) on ``VSS`` and 0.90% (5.7 mV) on ``VDD``.
-The worst drop lies in the strip under the west bank on ``VSS`` (64.4, 9.2 um) and beside the clock buffer of band 2 at the north edge on ``VDD`` (75.4, 191.4 um), and ``make ir-views`` writes each workload's drop map.
+The runs are the sign-off runs of releases 1.4 and 2.2 (run 19).
+The functional workload leaves the top 0.43% (2.7 mV) on each rail with release 1.4, and 0.42% (2.6 mV) on ``VSS`` and 0.64% on ``VDD`` with release 2.2.
+The worst drop lies beside the clock buffer of band 1's memory (58.9, 106.7 um) on ``VDD`` in both releases and on ``VSS`` in release 2.2, and beside that of band 0 at the north edge (75.4, 191.7 um) on ``VSS`` in release 1.4; the views hold each workload's drop map (``ir/ir_func.png``, ``ir/ir_shift.png``).
 Power is that of one block at the slow corner, with the activity of the bench's workload runs (``test=workload``, and ``test=shift`` at 2.5 ns).
 
 Clocks

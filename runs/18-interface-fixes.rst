@@ -112,6 +112,6 @@ CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at 1cb92fd in 21
 Not done
 --------
 
-No whole sign-off of the final layouts of 8b94cc3 has finished: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of that commit, and then ``signoff run --release`` of the four variants, are still to be run, so releases 1.4 and 2.2 are not signed off, and ``runs/signoff.csv`` has no rows for them.
-The shift workload of either release has not been through a whole sign-off, and release 1.4 has not been through gate-level simulation, DRC or its planted faults.
+No whole sign-off of the final layouts of 8b94cc3 has finished: ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of that commit, and then ``signoff run --release`` of the four variants, were still to be run when this record was written, so releases 1.4 and 2.2 were not signed off then, and ``runs/signoff.csv`` had no rows for them; run 19 made them.
+The shift workload of either release had not been through a whole sign-off, and release 1.4 had not been through gate-level simulation, DRC or its planted faults (run 19).
 

@@ -209,6 +209,26 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,444
+   * - `19 <19-release-signoff.rst>`_
+     - 5de30ac
+     - release 1.4, the layout of run 18: make signoff from a clean checkout (both workloads of releases 1.4 and 2.2); release runs not finished
+     - 47,361
+     - +51.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,286
+   * - `19 <19-release-signoff.rst>`_
+     - 5de30ac
+     - release 2.2, the layout of run 18: the same
+     - 47,136
+     - +22.3
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 9,444
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
