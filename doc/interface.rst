@@ -334,8 +334,9 @@ After a reset of ``clk`` a start is accepted only once the synchronized start ha
 The run takes about 20,500 ``clk`` cycles: March C- (up or down w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up or down r0) with solid all-0 and all-1 data, on 2,048 words for the frame stores and 256 for the others, each memory stopping at its own size.
 While it runs, the functional units do not use the memories, and both input streams are stalled.
 The results stay until the next start or a reset of ``clk``.
-Either sets done to 0 at once, and the fail bits and addresses are cleared only after four further rising edges of ``tck`` (with ``tck`` stopped, once it runs again), by which the TAP's synchronized done has fallen, so a Capture-DR of BIST_STATUS reads either the results of the last run with done at 1 or all zeros.
-A start runs March C- after that clear, and STATUS[6] is 1 from the start on.
+Either sets done to 0 at once.
+A start clears the fail bits and addresses and runs March C- at once, whatever ``tck`` does after the Update-DR, and STATUS[6] is 1 from the start to the end of the run.
+A reset of ``clk`` leaves them as they are, and the TAP reads them only while its synchronized done is 1, so a Capture-DR of BIST_STATUS reads either the results of the last run with done at 1 or all zeros.
 BIST overwrites the memories, so the host runs it only with the window empty, and ends the sequence before it.
 
 Ordering rules

@@ -17,7 +17,7 @@ Their RTL, bench and case changes are the patch ``eco/interface_fixes.patch`` on
 
 * The previous-frame stream drops a stray beat (``tuser`` at 0 while it waits for the first beat of a frame) and sets the format error, as the current stream does. Before, ``ref_tready`` stayed 0 for such beats until the next frame started, which then took them as its first rows, and a stray beat after the last frame stalled its source.
 * A CONTROL write or a STATUS, PERF_BLOCK or PERF_PROPAGATE read that meets a reset of ``clk`` is taken once, before or after it, and answered with what it took. Before, the ``clk`` side took it again in every cycle of the reset and a read returned the status of the logic in reset.
-* The BIST results change only after four ``tck`` edges have passed since done fell, so a BIST_STATUS capture reads the old results with done at 1 or all zeros. Before, a capture just after ``rst_n`` or a start could read done at 1 with the results cleared, a passing run.
+* A reset of ``clk`` drops BIST done and keeps the results, which only a start clears, so a BIST_STATUS capture reads the old results with done at 1 or all zeros. A start runs March C- at once, whatever ``tck`` does after the Update-DR. Before, a capture just after ``rst_n`` could read done at 1 with the results cleared, a passing run.
 * The chip asserts ``rst_n`` and ``reg_rst_n`` synchronously to their clocks (``rst_n`` at most 150 ps after the edge), and func and bist time ``rst_n`` into ``cur_tready``, ``ref_tready`` and ``out_tvalid``, which it forces to 0 within the cycle; ``make check-reset-paths`` holds both reset pins to their outputs. Before, no mode timed that path, and the handshakes could fall at any time of the cycle.
 * The bumps stand on one 50 um grid with ``VDD`` and ``VSS`` alternating, 10 for each rail, and the M8 and M9 straps are built over them (integration notes, section "Power"; run 17). Before, the bumps of the two rails stood 35.4 um apart.
 

@@ -80,164 +80,42 @@ diff -ruN a/rtl/intake.sv b/rtl/intake.sv
        status_format_error <= 1'b1;
      end else if (clear_request) begin
        status_format_error <= 1'b0;
-diff -ruN a/rtl/lookahead.sv b/rtl/lookahead.sv
---- a/rtl/lookahead.sv
-+++ b/rtl/lookahead.sv
-@@ -464,6 +464,7 @@
-   // memory bist and test access port
-   logic         bist_start;
-   logic         bist_done;
-+  logic         tck_tick;
-   logic [11:0]  bist_fail;
-   logic [131:0] bist_fail_address;
-   logic         bist_enable;
-@@ -483,6 +484,7 @@
-     .bist_active         (bist_active),
-     .status_bist_running (status_bist_running),
-     .bist_done           (bist_done),
-+    .tck_tick            (tck_tick),
-     .bist_fail           (bist_fail),
-     .bist_fail_address   (bist_fail_address),
-     .bist_enable         (bist_enable),
-@@ -507,6 +509,7 @@
-     .tdo               (tdo),
-     .bist_start        (bist_start),
-     .bist_done         (bist_done),
-+    .tck_tick          (tck_tick),
-     .bist_fail         (bist_fail),
-     .bist_fail_address (bist_fail_address)
-   );
 diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
 --- a/rtl/memory_bist.sv
 +++ b/rtl/memory_bist.sv
-@@ -3,6 +3,7 @@
-   input  logic         rst_n,
-   input  logic         test_mode,
-   input  logic         bist_start,
-+  input  logic         tck_tick,
+@@ -176,6 +176,11 @@
+   end
  
-   output logic         bist_active,
-   output logic         status_bist_running,
-@@ -40,8 +41,33 @@
-   logic start_armed;
-   logic start;
-   logic running;
-+  logic start_pending;
- 
--  assign start = start_sync && start_armed && !test_mode && !running;
-+  assign start = start_sync && start_armed && !test_mode && !running && !start_pending;
-+
-+  // tck edges from the TAP
-+  logic tick_sync;
-+  logic tick_seen;
-+
-+  sync_2ff u_tick_sync (
-+    .clk      (clk),
-+    .data_in  (tck_tick),
-+    .data_out (tick_sync)
-+  );
-+
-+  // A capture takes the results whenever the TAP's synchronized done is 1, and that copy falls only
-+  // at the third tck edge after done, so the results change only after four tck edges have been
-+  // seen since done fell (one may have been on its way). A start or a reset drops done at once and
-+  // clears the results only then, and a start runs after that clear.
-+  logic [2:0] tck_edges;
-+  logic       results_stale;
-+  logic       results_free;
-+  logic       results_clear;
-+  logic       launch;
-+
-+  assign results_free  = !bist_done && tck_edges == 3'd4;
-+  assign results_clear = (results_stale || start_pending) && results_free;
-+  assign launch        = start_pending && results_free;
- 
-   // march sequence state
-   logic [2:0]  element;
-@@ -83,7 +109,7 @@
-   assign last_operation = element == 3'd5 && element_end;
- 
+   // results
++  // The TAP captures the results only while its synchronized done is 1. A reset of clk drops done at
++  // once and keeps the results, so a capture that still sees done at 1 reads them whole. A start
++  // clears them at once: it is taken within three clk cycles of the Update-DR of BIST_CONTROL, and
++  // a capture of BIST_STATUS comes at least ten tck edges later, after an instruction scan, when the
++  // TAP's synchronized done has taken the 0. March C- therefore runs from the start whatever tck does.
    always_ff @(posedge clk) begin
--    if (start) begin
-+    if (launch) begin
-       element <= 3'd0;
-       address <= 11'd0;
-       second  <= 1'b0;
-@@ -110,8 +136,8 @@
-   assign short_active = address[10:8] == 3'd0;
- 
-   assign bist_enable         = running;
--  assign bist_active         = running;
--  assign status_bist_running = running;
-+  assign bist_active         = running || start_pending;
-+  assign status_bist_running = running || start_pending;
-   assign bist_we             = write;
-   assign bist_ce_2048        = issuing;
-   assign bist_addr_2048      = address;
-@@ -187,7 +213,8 @@
+     if (!rst_n) begin
+       start_armed <= 1'b0;
+@@ -187,7 +192,6 @@
        compare_short <= 1'b0;
        error       <= '0;
        bist_done   <= 1'b0;
 -      bist_fail   <= '0;
-+      start_pending <= 1'b0;
-+      results_stale <= 1'b1;
      end else begin
        start_armed <= !start_sync;
        check_long  <= issuing && !write;
-@@ -197,10 +224,12 @@
-       error       <= mismatch;
- 
-       if (start) begin
--        running   <= 1'b1;
--        issuing   <= 1'b1;
--        bist_done <= 1'b0;
--        bist_fail <= '0;
-+        bist_done     <= 1'b0;
-+        start_pending <= 1'b1;
-+      end else if (launch) begin
-+        running       <= 1'b1;
-+        issuing       <= 1'b1;
-+        start_pending <= 1'b0;
-       end else begin
-         if (issuing && last_operation) begin
-           issuing <= 1'b0;
-@@ -209,8 +238,30 @@
-           running   <= 1'b0;
-           bist_done <= 1'b1;
-         end
--        bist_fail <= bist_fail | error;
-       end
-+
-+      if (results_clear) begin
-+        results_stale <= 1'b0;
-+      end
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    tick_seen <= tick_sync;
-+
-+    if (!rst_n || bist_done) begin
-+      tck_edges <= 3'd0;
-+    end else if (tick_sync != tick_seen && tck_edges != 3'd4) begin
-+      tck_edges <= tck_edges + 3'd1;
-+    end
-+  end
-+
-+  // fail bits, kept through a reset until the results may change
-+  always_ff @(posedge clk) begin
-+    if (results_clear) begin
-+      bist_fail <= '0;
-+    end else if (rst_n) begin
-+      bist_fail <= bist_fail | error;
+@@ -214,22 +218,22 @@
      end
    end
  
-@@ -220,16 +271,16 @@
+-  // failing addresses, the 256-word memories keep eight bits
++  // failing addresses, the 256-word memories keep eight bits, kept through a reset like the fail bits
+   logic [10:0] fail_address_long [4];
+   logic [7:0]  fail_address_short [8];
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < 4; i++) begin
 -      if (!rst_n || start) begin
-+      if (results_clear) begin
++      if (start) begin
          fail_address_long[i] <= 11'd0;
 -      end else if (error[i] && !bist_fail[i]) begin
 +      end else if (rst_n && error[i] && !bist_fail[i]) begin
@@ -246,7 +124,7 @@ diff -ruN a/rtl/memory_bist.sv b/rtl/memory_bist.sv
      end
      for (int i = 0; i < 8; i++) begin
 -      if (!rst_n || start) begin
-+      if (results_clear) begin
++      if (start) begin
          fail_address_short[i] <= 8'd0;
 -      end else if (error[4 + i] && !bist_fail[4 + i]) begin
 +      end else if (rst_n && error[4 + i] && !bist_fail[4 + i]) begin
@@ -292,33 +170,6 @@ diff -ruN a/rtl/register_port.sv b/rtl/register_port.sv
      end
    end
  
-diff -ruN a/rtl/tap_controller.sv b/rtl/tap_controller.sv
---- a/rtl/tap_controller.sv
-+++ b/rtl/tap_controller.sv
-@@ -7,6 +7,7 @@
- 
-   output logic         bist_start,
-   input  logic         bist_done,
-+  output logic         tck_tick,
-   input  logic [11:0]  bist_fail,
-   input  logic [131:0] bist_fail_address
- );
-@@ -104,6 +105,15 @@
-     end
-   end
- 
-+  // tck edges for clk, which counts them before it changes the results
-+  always_ff @(posedge tck or negedge trst_n) begin
-+    if (!trst_n) begin
-+      tck_tick <= 1'b0;
-+    end else begin
-+      tck_tick <= !tck_tick;
-+    end
-+  end
-+
-   // data registers
-   logic                   bypass_shift;
-   logic                   control_shift;
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
@@ -333,9 +184,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  A run passes when it prints ``BENCH PASS`` as its last line.
  The first error prints ``ERROR`` with the time and case and ends the run with ``BENCH FAIL`` (``+max_errors=N`` lets a run go on to N errors).
  
-@@ -22,7 +22,7 @@
+@@ -20,9 +20,9 @@
+    * - Part
+      - Function
     * - Clocks
-      - ``clk`` at ``+period_ns`` (943 ps unless given), switched to ``+shift_period_ns`` for scan shift. ``reg_clk`` at 5.0 ns and ``tck`` at 20 ns, which stops low while ``trst_n`` is asserted.
+-     - ``clk`` at ``+period_ns`` (943 ps unless given), switched to ``+shift_period_ns`` for scan shift. ``reg_clk`` at 5.0 ns and ``tck`` at 20 ns, which stops low while ``trst_n`` is asserted.
++     - ``clk`` at ``+period_ns`` (943 ps unless given), switched to ``+shift_period_ns`` for scan shift. ``reg_clk`` at 5.0 ns and ``tck`` at 20 ns, which stops low while ``trst_n`` is asserted and during the last BIST run of ``+test=bist``.
     * - Stream sources
 -     - One for each input stream. Each takes frames from a queue and sends them row by row, with the noise bytes past the width, optional gaps and optional format errors. The current stream source can also show a stray beat (``tuser`` 0) from a chosen ``clk`` edge while it is idle, and holds it until it is taken. Inputs change on the falling edge of ``clk``.
 +     - One for each input stream. Each takes frames from a queue and sends them row by row, with the noise bytes past the width, optional gaps and optional format errors. The current stream source can also show a stray beat (``tuser`` 0) from a chosen ``clk`` edge while it is idle, and holds it until it is taken. The previous-frame stream source can show up to three stray beats with random data and ``tlast`` before or after a frame, and each must be taken within 8 ``clk`` edges of the first edge that can take it. Inputs change on the falling edge of ``clk``.
@@ -353,7 +207,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=bist +sram_fault=u_band_1,201,130``
       - bist_recover
 -     - BIST through the TAP finds exactly the planted fault, runs for the 20,480 accesses of March C-, stalls both streams and sets STATUS[6]. A start left at 1 does not run again after ``rst_n``, and a run survives ``trst_n``.
-+     - BIST through the TAP finds exactly the planted fault, runs for the 20,480 accesses of March C-, stalls both streams and sets STATUS[6]. A start left at 1 does not run again after ``rst_n``, and a run survives ``trst_n``. Then BIST_STATUS captures met by ``rst_n``, and a capture right after a start (see "Interface fixes").
++     - BIST through the TAP finds exactly the planted fault, runs for the 20,480 accesses of March C-, stalls both streams and sets STATUS[6]. A start left at 1 does not run again after ``rst_n``, and a run survives ``trst_n``. Then BIST_STATUS captures met by ``rst_n``, a capture right after a start, and a run with ``tck`` stopped after its start, after which both streams must take beats with ``tck`` still stopped (see "Interface fixes").
     * - ``+test=bist_fault +sram_fault=u_frame_store_2,1234,17``
       -
       - A fault in a 2,048-word memory, Test-Logic-Reset through ``tms``, and a BIST run under test mode (see below).
@@ -368,7 +222,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``+test=midwrite``
       - registers, midwrite, limit_registers, limit_midwrite, limit_snapshot
       - Reset values, field masks, read-only and unlisted addresses, back-to-back writes and ``reg_rst_n`` alone, then strength, refresh column and size written while frames are in the window. Then the reset value, mask and neighbours of OFFSET_LIMIT, a new limit after every frame start with frames in the window, and writes that meet a snapshot.
-@@ -246,6 +246,83 @@
+@@ -246,6 +246,86 @@
  On the stitched netlist the shift and bist_fault runs passed from a random start and from all ones, and so did the workload from a random start.
  On the synthesized netlist, where the shift part ran, the shift run passed from two random starts and from all ones, and the bist_fault run from a random start.
  
@@ -426,8 +280,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +The capture must equal the result of the run or be all 0, and a capture after the reset must be all 0.
 +On the fixed RTL three captures showed the result and four were cleared, as the ``CAPTURE`` line reports.
 +Then a start is followed by a capture as soon as the TAP allows, which must show the result or 0, and the run must find the planted fault again.
-+That capture comes 12 ``tck`` edges after Update-DR, because the instruction must change from BIST_CONTROL to BIST_STATUS in between, so the hazard at a start lies outside what the ports can reach with ``tck`` at 20 ns.
-+The run is now about 326 us long, and its watchdog was raised from 250 to 600 us.
++That capture comes 12 ``tck`` edges after Update-DR, because the instruction must change from BIST_CONTROL to BIST_STATUS in between, and so the RTL clears the results at the start itself, within three ``clk`` cycles of Update-DR.
++Then ``bist_tck_stopped`` starts a second run after that finished one, takes the TAP to Run-Test/Idle for two more rising ``tck`` edges and stops ``tck`` low.
++With ``tck`` stopped, STATUS[6], read over the register port, must fall between 20,480 and 21,480 ``clk`` cycles after the start, as in the first run, and both streams, shown beats with ``tuser`` at 0 while the intake waits for a frame, must each take one within 100 cycles; the stream models do not count these beats.
++When ``tck`` runs again, BIST_STATUS must show the planted fault, and ``bist_recover`` ends the run.
++The run is now about 361 us long at 943 ps, within its watchdog of 600 us.
 +
 +The planted faults in ``eco/fixes_faults`` each put one of the three defects back into the fixed RTL.
 +With ``signoff run signoff/lookahead_release14.toml --only design,bench,faults -j 6`` the bench passed (17 of 17 items) and all 20 faults failed it (712 s), each of the three below in one run.
@@ -446,8 +303,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - A crossing request is taken again in every cycle of a reset of ``clk``.
 +     - reset_crossing, a STATUS read returns 0 in a reset asserted 7.2 ns after ``reg_req``
 +   * - bist_results_cleared
-+     - The BIST results are cleared as soon as done falls.
-+     - bist, a capture 13.3 ns after the assertion of ``rst_n`` shows done with every fail bit and address at 0
++     - A reset of ``clk`` clears the fail bits as it drops done.
++     - bist, a capture 13.3 ns after the assertion of ``rst_n`` shows done and the failing address of memory 9 with every fail bit at 0
 +
  Mutant draws
  ------------
@@ -473,7 +330,15 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
    localparam real REG_CLK_NS = 5.0;
  
    // ports
-@@ -200,7 +204,7 @@
+@@ -140,6 +144,7 @@
+   bit tck_running = 1'b0;
+   bit powered_up = 1'b0;
+   bit cur_tvalid_force = 1'b0;
++  bit ref_tvalid_force = 1'b0;
+   real func_period_ns = 0.943;
+   real shift_period_ns = 2.5;
+   real clk_low_ns = 0.471;
+@@ -200,7 +205,7 @@
        "workload": limit_us = 600;
        "shift": limit_us = 60;
        "resets": limit_us = 500;
@@ -482,8 +347,11 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
        "bist_fault": limit_us = 150;
        "stall": limit_us = 1300;
        "tall": limit_us = 300;
-@@ -256,6 +260,12 @@
+@@ -254,8 +259,15 @@
+     logic last_next = 1'b0;
+     wire ready = (s == 0) ? cur_tready : ref_tready;
      wire valid = (s == 0) ? cur_tvalid : ref_tvalid;
++    wire forced = (s == 0) ? cur_tvalid_force : ref_tvalid_force;
      bit timing_row = 1'b0;
      longint unsigned row_start_cycle = 0;
 +    int strays_before = 0;
@@ -495,7 +363,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
  
      always @(posedge clk) begin
        if (stream_abort) begin
-@@ -264,6 +274,7 @@
+@@ -264,6 +276,7 @@
          junk = 1'b0;
          valid_next = 1'b0;
          timing_row = 1'b0;
@@ -503,7 +371,13 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
          accepted = 0;
          queued = 0;
          started = 0;
-@@ -278,6 +289,17 @@
+@@ -273,11 +286,22 @@
+             stray_pending = 1'b0;
+             stray_met = out_tvalid && out_tready;
+           end
+-        end else if (valid && ready) begin
++        end else if (valid && ready && !forced) begin
+           accepted++;
            valid_next = 1'b0;
            if (junk) begin
              junk = 1'b0;
@@ -521,7 +395,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
            end else begin
              if (row == 0 && beat == 0) begin
                started++;
-@@ -301,7 +323,7 @@
+@@ -301,7 +325,7 @@
                  end
                end
              end
@@ -530,7 +404,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
            end
          end
          if (!valid_next) begin
-@@ -312,6 +334,8 @@
+@@ -312,6 +336,8 @@
              beat = 0;
              per_row = (int'(active.width) + 15) / 16;
              junk = (s == 0) && active.flags[0];
@@ -539,7 +413,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
            end
            if (busy && !(gap_percent[s] != 0 && $urandom_range(99) < gap_percent[s])) begin
              valid_next = 1'b1;
-@@ -319,6 +343,12 @@
+@@ -319,6 +345,12 @@
                data_next = pixels[active.offset];
                user_next = 1'b0;
                last_next = 1'b0;
@@ -552,7 +426,23 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
              end else begin
                data_next = pixels[int'(active.offset) + row * per_row + beat];
                user_next = (row == 0 && beat == 0);
-@@ -717,12 +747,12 @@
+@@ -337,12 +369,12 @@
+       if (s == 0) begin
+         cur_tvalid <= valid_next || cur_tvalid_force || stray_pending;
+         cur_tdata <= data_next;
+-        cur_tuser <= user_next && !stray_pending;
++        cur_tuser <= user_next && !stray_pending && !cur_tvalid_force;
+         cur_tlast <= last_next && !stray_pending;
+       end else begin
+-        ref_tvalid <= valid_next;
++        ref_tvalid <= valid_next || ref_tvalid_force;
+         ref_tdata <= data_next;
+-        ref_tuser <= user_next;
++        ref_tuser <= user_next && !ref_tvalid_force;
+         ref_tlast <= last_next;
+       end
+     end
+@@ -717,12 +749,12 @@
      frame_t entry;
      entry.width = size[15:0];
      entry.height = size[31:16];
@@ -567,7 +457,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
      stream[1].queue.push_back(entry);
      stream[1].queued++;
    endtask
-@@ -975,10 +1005,150 @@
+@@ -975,10 +1007,150 @@
      end
    endtask
  
@@ -719,7 +609,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
      for (int i = 0; i < STALL_DEPTH; i++) stalls[i] = {32'hFFFF_FFFF, 32'h0};
      $readmemh({folder, "script.hex"}, script);
      $readmemh({folder, "pixels.hex"}, pixels);
-@@ -1010,6 +1180,8 @@
+@@ -1010,6 +1182,8 @@
      gap_percent[1] = 0;
      sink_enable = 1'b1;
      intake_empty_frame = 1'b1;
@@ -728,7 +618,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
      start = cycle;
      for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
        op = script[pc];
-@@ -1030,6 +1202,10 @@
+@@ -1030,6 +1204,10 @@
            end
            $display("FLAG %s STATUS[9] bound to 0 in %0d reads, to 1 in %0d, free in %0d", name,
                     flag_reads[0] - flag_start[0], flag_reads[1] - flag_start[1], flag_reads[2] - flag_start[2]);
@@ -739,7 +629,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
            sink_enable = 1'b0;
            return;
          end
-@@ -1061,6 +1237,7 @@
+@@ -1061,6 +1239,7 @@
          OP_SNAPSHOT_WRITE: snapshot_write(a[7:0], b, int'(c));
          OP_POLL_STATUS: poll_status(int'(b));
          OP_CLEAR_RACE: clear_race();
@@ -747,7 +637,7 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
          default: begin
            fail($sformatf("unknown script operation %02h at %0d", code, pc));
            return;
-@@ -1192,6 +1369,78 @@
+@@ -1192,6 +1371,126 @@
      expect_bist_running(1'b0);
    endtask
  
@@ -823,10 +713,58 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
 +    bist_start(1'b0, 1'b1);
 +  endtask
 +
++  // Beats with tuser at 0 on both streams while the intake waits for a frame, which each stream must take
++  // and drop within count cycles. Each pair of tvalid and tready is read half-way through the low phase,
++  // as the next rising edge samples it, and the stream models do not count these beats.
++  task automatic expect_streams_taking(input int count);
++    bit cur_taken = 1'b0;
++    bit ref_taken = 1'b0;
++    int waited = 0;
++    cur_tvalid_force = 1'b1;
++    ref_tvalid_force = 1'b1;
++    while (waited < count && !(cur_taken && ref_taken)) begin
++      @(negedge clk);
++      #(clk_low_ns / 2.0);
++      if (cur_tvalid && cur_tready) cur_taken = 1'b1;
++      if (ref_tvalid && ref_tready) ref_taken = 1'b1;
++      waited++;
++    end
++    @(posedge clk);
++    #(clk_high_ns / 2.0);
++    cur_tvalid_force = 1'b0;
++    ref_tvalid_force = 1'b0;
++    $display("STREAMS after BIST: current stream %0s, previous-frame stream %0s, within %0d cycles",
++             cur_taken ? "took a beat" : "took none", ref_taken ? "took a beat" : "took none", waited);
++    if (!cur_taken || !ref_taken) fail($sformatf("an input stream took no beat in %0d cycles after BIST", count));
++  endtask
++
++  // A second run, started after a finished one, with tck stopped low in Run-Test/Idle two edges after the
++  // Update-DR. With tck still stopped, STATUS[6] must fall within the bound of bist_duration_check and both
++  // streams must then take beats. When tck runs again, the run must show the planted fault.
++  task automatic bist_tck_stopped;
++    logic [STATUS_BITS-1:0] value;
++    longint unsigned cycles;
++    int memory;
++    int address;
++    planted_fault(memory, address);
++    bist_start(1'b1, 1'b0);
++    tap_idle(2);
++    tck_running = 1'b0;
++    wait (tck == 1'b0);
++    $display("TCKSTOP second BIST run started at cycle %0d, tck stopped", bist_start_cycle);
++    bist_duration_check();
++    expect_bist_running(1'b0);
++    expect_streams_taking(100);
++    tck_running = 1'b1;
++    bist_wait(value, cycles);
++    bist_check(value, memory, address);
++    bist_start(1'b0, 1'b1);
++  endtask
++
    // the memory models plant the fault named by +sram_fault, memory -1 without one
    task automatic planted_fault(output int memory, output int address);
      string fault;
-@@ -1436,9 +1685,11 @@
+@@ -1436,9 +1735,12 @@
          run_case("reset_midpass");
          run_case("limit_resets");
          run_case("flag_resets");
@@ -835,10 +773,11 @@ diff -ruN a/tb/lookahead_tb.sv b/tb/lookahead_tb.sv
        "bist": begin
          bist_test();
 +        bist_reset_capture();
++        bist_tck_stopped();
          run_case("bist_recover");
        end
        "bist_fault": bist_fault_test();
-@@ -1465,6 +1716,7 @@
+@@ -1465,6 +1767,7 @@
          run_case("limit_drain");
          run_case("flag_drain");
          run_case("flag_race");

@@ -143,8 +143,8 @@ reason = "write data bits 15 to 9 and 31 to 25 fall in no register field of the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.snapshot_request", "u_register_port.snapshot_ack", "u_register_port.cross_request", "u_register_port.cross_ack", "u_tap_controller.bist_start", "u_memory_bist.bist_done", "u_tap_controller.tck_tick"]
-reason = "handshake levels, the BIST start and done, and the TAP's tck edge toggle, each taken through a two-flop synchronizer"
+from = ["u_register_port.snapshot_request", "u_register_port.snapshot_ack", "u_register_port.cross_request", "u_register_port.cross_ack", "u_tap_controller.bist_start", "u_memory_bist.bist_done"]
+reason = "handshake levels and the BIST start and done, each taken through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -164,7 +164,7 @@ reason = "the status is held by the clk side from its acknowledge until the requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_memory_bist.bist_fail", "u_memory_bist.fail_address_long", "u_memory_bist.fail_address_short"]
-reason = "the TAP captures the BIST results only when its synchronized done is 1, and they change only after done has fallen and four tck edges, counted through the synchronized tck toggle, have passed, by which the TAP's synchronized done is 0"
+reason = "the TAP captures the BIST results only when its synchronized done is 1; a reset of clk drops done and leaves them, and only a start, which clk takes within three clk cycles of the Update-DR of BIST_CONTROL, clears them, at least ten tck edges before the next BIST_STATUS capture, by which the TAP's synchronized done is 0"
 
 [[crossing]]
 scheme = "other"
