@@ -186,19 +186,19 @@ lookahead-release14-func,bench_propagate_cycles,8
 lookahead-release14-func,bench_shift_from_ns,38
 lookahead-release14-func,bench_shift_to_ns,3695
 lookahead-release14-func,block_lane_cycles,2232
-lookahead-release14-func,cell_area_um2,9285.62
+lookahead-release14-func,cell_area_um2,9252.6
 lookahead-release14-func,core_area_um2,46425.5
 lookahead-release14-func,die_area_um2,48320.5
-lookahead-release14-func,excepted_endpoints,4308
+lookahead-release14-func,excepted_endpoints,4292
 lookahead-release14-func,exceptions,20
-lookahead-release14-func,hold_slack_ns,0.005496
+lookahead-release14-func,hold_slack_ns,0.006204
 lookahead-release14-func,max_delays_ns,1.736
 lookahead-release14-func,period_ns,0.943
-lookahead-release14-func,power_mw,74.9748
-lookahead-release14-func,setup_slack_ns,0.05142
-lookahead-release14-func,synth_cells,47361
-lookahead-release14-func,timed_endpoints,114896
-lookahead-release14-func,wire_length_um,628189
+lookahead-release14-func,power_mw,74.4041
+lookahead-release14-func,setup_slack_ns,0.042374
+lookahead-release14-func,synth_cells,48203
+lookahead-release14-func,timed_endpoints,114731
+lookahead-release14-func,wire_length_um,626673
 lookahead-release14-shift,bench_block_cycles,372
 lookahead-release14-shift,bench_cycles,132997
 lookahead-release14-shift,bench_lanes,6
@@ -206,19 +206,19 @@ lookahead-release14-shift,bench_propagate_cycles,8
 lookahead-release14-shift,bench_shift_from_ns,38
 lookahead-release14-shift,bench_shift_to_ns,3695
 lookahead-release14-shift,block_lane_cycles,2232
-lookahead-release14-shift,cell_area_um2,9285.62
+lookahead-release14-shift,cell_area_um2,9252.6
 lookahead-release14-shift,core_area_um2,46425.5
 lookahead-release14-shift,die_area_um2,48320.5
-lookahead-release14-shift,excepted_endpoints,4308
+lookahead-release14-shift,excepted_endpoints,4292
 lookahead-release14-shift,exceptions,20
-lookahead-release14-shift,hold_slack_ns,0.005496
+lookahead-release14-shift,hold_slack_ns,0.006204
 lookahead-release14-shift,max_delays_ns,1.736
 lookahead-release14-shift,period_ns,0.943
-lookahead-release14-shift,power_mw,12.361
-lookahead-release14-shift,setup_slack_ns,0.05142
-lookahead-release14-shift,synth_cells,47361
-lookahead-release14-shift,timed_endpoints,114896
-lookahead-release14-shift,wire_length_um,628189
+lookahead-release14-shift,power_mw,12.2753
+lookahead-release14-shift,setup_slack_ns,0.042374
+lookahead-release14-shift,synth_cells,48203
+lookahead-release14-shift,timed_endpoints,114731
+lookahead-release14-shift,wire_length_um,626673
 lookahead-release22-func,bench_block_cycles,372
 lookahead-release22-func,bench_cycles,133030
 lookahead-release22-func,bench_lanes,6
@@ -226,19 +226,19 @@ lookahead-release22-func,bench_propagate_cycles,8
 lookahead-release22-func,bench_shift_from_ns,36
 lookahead-release22-func,bench_shift_to_ns,3693
 lookahead-release22-func,block_lane_cycles,2232
-lookahead-release22-func,cell_area_um2,9443.68
+lookahead-release22-func,cell_area_um2,9446.78
 lookahead-release22-func,core_area_um2,46425.5
 lookahead-release22-func,die_area_um2,48320.5
-lookahead-release22-func,excepted_endpoints,4816
+lookahead-release22-func,excepted_endpoints,4792
 lookahead-release22-func,exceptions,20
-lookahead-release22-func,hold_slack_ns,0.003013
+lookahead-release22-func,hold_slack_ns,0.00392
 lookahead-release22-func,max_delays_ns,1.516
 lookahead-release22-func,period_ns,0.833
-lookahead-release22-func,power_mw,76.9978
-lookahead-release22-func,setup_slack_ns,0.022319
-lookahead-release22-func,synth_cells,47136
-lookahead-release22-func,timed_endpoints,115513
-lookahead-release22-func,wire_length_um,636961
+lookahead-release22-func,power_mw,76.6437
+lookahead-release22-func,setup_slack_ns,0.027895
+lookahead-release22-func,synth_cells,47190
+lookahead-release22-func,timed_endpoints,115218
+lookahead-release22-func,wire_length_um,638261
 lookahead-release22-shift,bench_block_cycles,372
 lookahead-release22-shift,bench_cycles,133030
 lookahead-release22-shift,bench_lanes,6
@@ -246,19 +246,19 @@ lookahead-release22-shift,bench_propagate_cycles,8
 lookahead-release22-shift,bench_shift_from_ns,36
 lookahead-release22-shift,bench_shift_to_ns,3693
 lookahead-release22-shift,block_lane_cycles,2232
-lookahead-release22-shift,cell_area_um2,9443.68
+lookahead-release22-shift,cell_area_um2,9446.78
 lookahead-release22-shift,core_area_um2,46425.5
 lookahead-release22-shift,die_area_um2,48320.5
-lookahead-release22-shift,excepted_endpoints,4816
+lookahead-release22-shift,excepted_endpoints,4792
 lookahead-release22-shift,exceptions,20
-lookahead-release22-shift,hold_slack_ns,0.003013
+lookahead-release22-shift,hold_slack_ns,0.00392
 lookahead-release22-shift,max_delays_ns,1.516
 lookahead-release22-shift,period_ns,0.833
-lookahead-release22-shift,power_mw,11.9556
-lookahead-release22-shift,setup_slack_ns,0.022319
-lookahead-release22-shift,synth_cells,47136
-lookahead-release22-shift,timed_endpoints,115513
-lookahead-release22-shift,wire_length_um,636961
+lookahead-release22-shift,power_mw,12.0889
+lookahead-release22-shift,setup_slack_ns,0.027895
+lookahead-release22-shift,synth_cells,47190
+lookahead-release22-shift,timed_endpoints,115218
+lookahead-release22-shift,wire_length_um,638261
 lookahead-shift,bench_block_cycles,372
 lookahead-shift,bench_cycles,132997
 lookahead-shift,bench_lanes,6
