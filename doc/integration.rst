@@ -383,73 +383,73 @@ The drops of the levels of a hierarchy add, so the top (package, bumps and the c
      - Left for the top (%)
    * - functional
      - lookahead-release14-func
-     - 75.0
+     - 74.4
      - ``VDD``
-     - 12.95
-     - 2.06
-     - 2.57
-     - 0.43
+     - 11.60
+     - 1.84
+     - 2.30
+     - 0.70
    * - functional
      - lookahead-release14-func
-     - 75.0
+     - 74.4
      - ``VSS``
-     - 12.93
-     - 2.05
-     - 2.57
+     - 11.65
+     - 1.85
+     - 2.31
+     - 0.69
+   * - shift, 2.5 ns
+     - lookahead-release14-shift
+     - 12.3
+     - ``VDD``
+     - 2.47
+     - 0.39
+     - 0.49
+     - 2.51
+   * - shift, 2.5 ns
+     - lookahead-release14-shift
+     - 12.3
+     - ``VSS``
+     - 2.47
+     - 0.39
+     - 0.49
+     - 2.51
+   * - functional
+     - lookahead-release22-func
+     - 76.6
+     - ``VDD``
+     - 13.12
+     - 2.08
+     - 2.60
+     - 0.40
+   * - functional
+     - lookahead-release22-func
+     - 76.6
+     - ``VSS``
+     - 13.59
+     - 2.16
+     - 2.70
+     - 0.30
+   * - shift, 2.5 ns
+     - lookahead-release22-shift
+     - 12.1
+     - ``VDD``
+     - 2.28
+     - 0.36
+     - 0.45
+     - 2.55
+   * - shift, 2.5 ns
+     - lookahead-release22-shift
+     - 12.1
+     - ``VSS``
+     - 2.69
      - 0.43
-   * - shift, 2.5 ns
-     - lookahead-release14-shift
-     - 12.4
-     - ``VDD``
-     - 2.21
-     - 0.35
-     - 0.44
-     - 2.56
-   * - shift, 2.5 ns
-     - lookahead-release14-shift
-     - 12.4
-     - ``VSS``
-     - 2.38
-     - 0.38
-     - 0.47
-     - 2.53
-   * - functional
-     - lookahead-release22-func
-     - 77.0
-     - ``VDD``
-     - 11.88
-     - 1.89
-     - 2.36
-     - 0.64
-   * - functional
-     - lookahead-release22-func
-     - 77.0
-     - ``VSS``
-     - 12.99
-     - 2.06
-     - 2.58
-     - 0.42
-   * - shift, 2.5 ns
-     - lookahead-release22-shift
-     - 12.0
-     - ``VDD``
-     - 2.37
-     - 0.38
-     - 0.47
-     - 2.53
-   * - shift, 2.5 ns
-     - lookahead-release22-shift
-     - 12.0
-     - ``VSS``
-     - 2.59
-     - 0.41
-     - 0.51
-     - 2.49
+     - 0.53
+     - 2.47
 
 Percentages are of the 0.63 V supply on both rails.
-The runs are the sign-off runs of releases 1.4 and 2.2 (run 19).
-The functional workload leaves the top 0.43% (2.7 mV) on each rail with release 1.4, and 0.42% (2.6 mV) on ``VSS`` and 0.64% on ``VDD`` with release 2.2.
-The worst drop lies beside the clock buffer of band 1's memory (58.9, 106.7 um) on ``VDD`` in both releases and on ``VSS`` in release 2.2, and beside that of band 0 at the north edge (75.4, 191.7 um) on ``VSS`` in release 1.4; the views hold each workload's drop map (``ir/ir_func.png``, ``ir/ir_shift.png``).
+The runs are the sign-off's IR checks of releases 1.4 and 2.2 on the layouts of run 20, from the runs that recorded their figures; the whole sign-off runs of run 20 gave the same drops where they wrote their reports.
+The functional workload leaves the top 0.69% on each rail with release 1.4, and 0.30% (1.9 mV) on ``VSS`` and 0.40% on ``VDD`` with release 2.2.
+The worst functional drop lies beside the clock buffer of band 1's memory (58.9, 106.7 um) on both rails in release 2.2, and in release 1.4 beside that of the current row memory (59.2, 106.7 um) on ``VDD`` and the clock feed buffer of accumulator 2 (80.9, 100.4 um) on ``VSS``; the views hold each workload's drop map (``ir/ir_func.png``, ``ir/ir_shift.png``).
 Power is that of one block at the slow corner, with the activity of the bench's workload runs (``test=workload``, and ``test=shift`` at 2.5 ns).
 
 Clocks

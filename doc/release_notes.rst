@@ -7,7 +7,7 @@ Release 2.0 is a 1.2 GHz grade (833 ps), laid out anew from synthesis in the out
 Releases 1.4 and 2.2 are releases 1.3 and 2.1 with four interface fixes, each laid out anew from synthesis in the outline and pins of release 1.3, on a bump grid of 50 um pitch with the rails alternating.
 The routed block is 248.56 x 194.40 um (48,320 um2).
 
-The following work is closed: the specification, interface, integration notes and review tables, the reference model, the RTL at six lanes (frozen, with each later change as a patch), the self-checking bench with every review case, planted fault and mutant survivor answered or listed, constraints for the four modes, the flow to a routed GDS with a repair stage and 0 router violations, the release 1.1 change, the release 1.2 spares and the release 1.3 metal-only change as stages on the database before them, the 1.2 GHz grade as a layout of its own in the release 1.3 outline and pins, the hand-off views of each release with the IR results of both workloads, and the whole sign-off of each release up to 1.4 and 2.2.
+The following work is closed: the specification, interface, integration notes and review tables, the reference model, the RTL at six lanes (frozen, with each later change as a patch), the self-checking bench with every review case, planted fault and mutant survivor answered or listed, constraints for the four modes, the flow to a routed GDS with a repair stage and 0 router violations, the release 1.1 change, the release 1.2 spares and the release 1.3 metal-only change as stages on the database before them, the 1.2 GHz grade as a layout of its own in the release 1.3 outline and pins, the hand-off views of each release with the IR results of both workloads, and the whole sign-off of each release up to 2.1.
 
 Releases 1.4 and 2.2
 --------------------
@@ -27,22 +27,22 @@ Both take M7 straps every 5.4 um, and the clock balance keeps steps that move th
 Release 2.2 places its spares on the 14 um lattice, since release 2.1's 15 um lattice left a logic cell 20.08 um from a full group, and release 1.4 repairs hold to 10 ps, since the sign-off read -0.3 ps on a shift port path that the flow read at +5.2 ps.
 Both sign-offs hold the outline and pins to release 2.1's final DEF, which ``make signoff`` builds.
 
-Releases 1.4 and 2.2 pass the whole sign-off of both workloads, but their release runs have not yet run to their end, so they are not released.
-From a clean checkout of 5de30ac with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for both workloads of each (lookahead-release14-func and -shift, lookahead-release22-func and -shift), the project's own scripts (``make release14-checks``, ``make release22-checks``) passed, and ``runs/signoff.csv`` was recorded from that run; commit 4ce8225 adds the last of those rows, and no file that the layouts read changed after 8b94cc3 (run 19).
-Of the four release runs, lookahead-release22-func and lookahead-release14-shift had passed every check but the planted faults and the record, and the other two fewer, when they ended (run 19).
+Releases 1.4 and 2.2 are not yet signed off.
+Commit b21b69a holds their rows of ``runs/signoff.csv``; from a clean checkout of it with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` built both layouts and ran the four release runs two at a time, and the project's own scripts (``make release14-checks``, ``make release22-checks``) passed.
+lookahead-release14-shift gave SIGNOFF PASS with the release bars; lookahead-release14-func, lookahead-release22-func and lookahead-release22-shift passed every check but the planted faults and the record, and the kernel ended each for want of memory in its planted faults (run 20).
 
 Targets
 ~~~~~~~
 
-Figures are from run 19; memory figures rest on typical-only Liberty views derated by 10%, and memory power on Liberty plus the specification's figures, so both are estimates.
+Figures are from run 20 (README, section "Targets and results", says which run gave each); memory figures rest on typical-only Liberty views derated by 10%, and memory power on Liberty plus the specification's figures, so both are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Release 1.4, 1.06 GHz (run 19)
-     - Release 2.2, 1.2 GHz (run 19)
+     - Release 1.4, 1.06 GHz (run 20)
+     - Release 2.2, 1.2 GHz (run 20)
    * - Search throughput (``block_cycles`` x ``lanes``)
      - 2,400 lane-cycles
      - 372 x 6 = 2,232
@@ -53,82 +53,82 @@ Figures are from run 19; memory figures rest on typical-only Liberty views derat
      - 8
    * - Functional power at SS, memories counted at the specification's figures
      - 81.0 mW for the 1.2 GHz grade
-     - 74.97 mW
-     - 77.00 mW (memories 52.30 mW, logic 24.69 mW)
+     - 74.40 mW
+     - 76.64 mW (memories 52.30 mW, logic 24.34 mW)
    * - Cells after synthesis (the sign-off's count)
      - 96,000
-     - 47,361
-     - 47,136
+     - 48,203
+     - 47,190
    * - Setup and hold, four modes, SS and FF with 5% OCV
      - met
-     - setup +51.4 ps, hold +5.5 ps (worst of all)
-     - setup +22.3 ps, hold +3.0 ps (worst of all)
+     - setup +42.4 ps, hold +6.2 ps (worst of all)
+     - setup +27.9 ps, hold +3.9 ps (worst of all)
    * - Die area
      - 48,400 um2
      - 48,320 um2
      - 48,320 um2
    * - Standard-cell utilization
      - 53% within 1.5 points
-     - 53.51%
-     - 54.41%
+     - 53.32%
+     - 54.43%
    * - clk insertion delay and skew, func and shift
      - 350 ps, 80 ps
-     - 311.3 ps, 73.1 ps
-     - 282.8 ps, 65.4 ps
+     - 292.5 ps, 73.6 ps
+     - 314.8 ps, 74.0 ps
    * - SLVT share of cells
      - 28%
-     - 14.19%
-     - 5.70%
+     - 12.42%
+     - 5.55%
    * - Hold buffers
      - 8% of cell area
-     - 1.29%
-     - 2.45%
+     - 0.98%
+     - 2.41%
    * - Static IR drop, functional workload, bumps 50 um apart with the rails alternating
      - 2.4% per rail
-     - VDD 2.06%, VSS 2.05% at 75.0 mW
-     - VDD 1.89%, VSS 2.06% at 77.0 mW
+     - VDD 1.84%, VSS 1.85% at 74.4 mW
+     - VDD 2.08%, VSS 2.16% at 76.6 mW
    * - Static IR drop, shift workload
      - 2.4% per rail
-     - VDD 0.35%, VSS 0.38% at 12.4 mW
-     - VDD 0.38%, VSS 0.41% at 12.0 mW
+     - VDD 0.39%, VSS 0.39% at 12.3 mW
+     - VDD 0.36%, VSS 0.43% at 12.1 mW
    * - Chain flush test, 16 chains through the stagger
      - pass, every chain within 5%
-     - pass, 11,129 flops
-     - pass, 11,194 flops
+     - pass, 11,121 flops
+     - pass, 11,186 flops
    * - Control outputs known after reset (four states)
      - none unknown
      - none unknown, RTL and netlist
      - none unknown, RTL and netlist
    * - ``rst_n`` into ``cur_tready``, ``ref_tready`` and ``out_tvalid``
      - timed and met
-     - +94.2 ps at worst
-     - +28.6 ps at worst
+     - +84.1 ps at worst
+     - +34.4 ps at worst
    * - Memory BIST on the final netlist
      - pass, and a planted fault found
      - pass, fault at memory 9 address 77 reported
      - pass, fault at memory 9 address 77 reported
    * - Bench, coverage, mutants on the patched RTL (default seed)
      - pass, 90%, 85% and 70%
-     - pass, 99.39% lines and 97.25% branches, 30 of 30 and 19 of 20
-     - pass, 99.34% lines and 97.17% branches, 30 of 30 and 19 of 20
+     - pass, 99.38% lines and 97.34% branches, 30 of 30 and 19 of 20
+     - pass, 99.33% lines and 97.25% branches, 30 of 30 and 19 of 20
    * - Gate-level simulation, planted faults
      - pass
-     - 24 of 24, 20 of 20 in each workload
-     - 24 of 24, 20 of 20 in each workload
+     - 24 of 24 in each workload; 20 of 20 in the shift workload, whose run passed to its end
+     - 24 of 24 in each workload; both runs ended before the planted faults
    * - Final netlist equal to the synthesised netlist, and that to the patched RTL
      - equal
-     - proved, with scan_en at 0; 70 of 35,670 RTL compare points on 64 random runs only
-     - proved, with scan_en at 0; 12 of 35,865 RTL compare points on 64 random runs only
+     - proved, with scan_en at 0; 74 of 35,643 RTL compare points on 20,000 random cycles only
+     - proved, with scan_en at 0; 7 of 35,838 RTL compare points on 20,000 random cycles only
    * - Ports, pins, pin order and outline of releases 1.3 and 2.1
      - unchanged
      - unchanged
      - unchanged
    * - Spares: reach to a full group, share of cell area
      - 20 um, 2%
-     - 18.24 um, 1.63%
-     - 18.39 um, 1.60%
+     - 18.51 um, 1.64%
+     - 17.02 um, 1.60%
 
-The standard-cell utilization is 53.51% in release 1.4 and 54.41% in release 2.2, and ``runs/layout-1.4.png`` and ``runs/layout-2.2.png`` show the layouts.
+The standard-cell utilization is 53.32% in release 1.4 and 54.43% in release 2.2, and ``runs/layout-1.4.png`` and ``runs/layout-2.2.png`` show the layouts.
 
 Release 1.0
 -----------

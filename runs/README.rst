@@ -229,6 +229,26 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,444
+   * - `20 <20-bist-start.rst>`_
+     - b21b69a
+     - release 1.4 with BIST starting at once, laid out again: make signoff with the release bars from a clean checkout; shift release run passed, functional one ended in its planted faults
+     - 48,203
+     - +42.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 9,253
+   * - `20 <20-bist-start.rst>`_
+     - b21b69a
+     - release 2.2, the same: both release runs ended in their planted faults
+     - 47,190
+     - +27.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 9,447
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
