@@ -27,9 +27,9 @@ Both take M7 straps every 5.4 um, and the clock balance keeps steps that move th
 Release 2.2 places its spares on the 14 um lattice, since release 2.1's 15 um lattice left a logic cell 20.08 um from a full group, and release 1.4 repairs hold to 10 ps, since the sign-off read -0.3 ps on a shift port path that the flow read at +5.2 ps.
 Both sign-offs hold the outline and pins to release 2.1's final DEF, which ``make signoff`` builds.
 
-Releases 1.4 and 2.2 are not yet signed off.
+Release 1.4 is commit b21b69a, and it is signed off; release 2.2 is not yet.
 Commit b21b69a holds their rows of ``runs/signoff.csv``; from a clean checkout of it with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` built both layouts and ran the four release runs two at a time, and the project's own scripts (``make release14-checks``, ``make release22-checks``) passed.
-lookahead-release14-shift gave SIGNOFF PASS with the release bars; lookahead-release14-func, lookahead-release22-func and lookahead-release22-shift passed every check but the planted faults and the record, and the kernel ended each for want of memory in its planted faults (run 20).
+lookahead-release14-shift gave SIGNOFF PASS with the release bars; lookahead-release14-func, lookahead-release22-func and lookahead-release22-shift passed every check but the planted faults and the record, and the kernel ended each for want of memory in its planted faults; a second lookahead-release14-func release run, alone, gave SIGNOFF PASS (run 20).
 
 Targets
 ~~~~~~~
@@ -113,7 +113,7 @@ Figures are from run 20 (README, section "Targets and results", says which run g
      - pass, 99.33% lines and 97.25% branches, 30 of 30 and 19 of 20
    * - Gate-level simulation, planted faults
      - pass
-     - 24 of 24 in each workload; 20 of 20 in the shift workload, whose run passed to its end
+     - 24 of 24, 20 of 20 in each workload
      - 24 of 24 in each workload; both runs ended before the planted faults
    * - Final netlist equal to the synthesised netlist, and that to the patched RTL
      - equal

@@ -1,5 +1,5 @@
-Run 20: releases 1.4 and 2.2 with BIST starting at once, laid out again; one of four release runs passed
-========================================================================================================
+Run 20: releases 1.4 and 2.2 with BIST starting at once, laid out again; release 1.4 released
+=============================================================================================
 
 Releases 1.4 and 2.2 as laid out in run 18 made a BIST start wait for four ``tck`` edges counted in ``clk`` since done fell, so a second run whose host stopped ``tck`` after the start did not run, and both input streams stayed stalled until ``tck`` ran again.
 This run mends that in ``eco/interface_fixes.patch``, adds a test to the bench, lays both releases out once more from synthesis, and takes them through ``make signoff`` with the release bars from a clean checkout.
@@ -109,7 +109,7 @@ It ended with exit status 2 after 3 hours 28 minutes (01:58 to 05:26):
 
 With the release bars the planted faults start sign-off runs of their own inside each run, and two whole runs at once, each in its planted faults, filled the 47 GB; run 19 passed the same two at once without the release bars.
 At 03:48 a third run, lookahead-release14-func with ``--release`` and its own ``--out``, was started with a higher OOM score beside the two shift runs, and release 2.2's shift run was given a higher score than release 1.4's, so that the kernel would end those first; at 05:05 it ended both of them and left release 1.4's shift run, which then passed.
-A second lookahead-release14-func release run was started alone at 05:11.
+A second lookahead-release14-func release run, started at 05:11 with ``-j 8`` and no other whole run beside it, gave SIGNOFF PASS with the release bars at 06:26: 31 passed, among them faults (20 of 20) and record; not applicable: antenna, rebuilt, levels. Release 1.4 is therefore released at b21b69a.
 ``make release22-ir-views`` wrote the IR views but not release 2.2's power breakdown, which reads the functional run's report; the breakdown and the 1.25 x IR figures below were computed by the same scripts from the record runs on the same layouts.
 
 Figures
@@ -169,5 +169,5 @@ The power and IR figures are those of the record runs (working build, the same l
 Not done
 --------
 
-* The release runs lookahead-release14-func, lookahead-release22-func and lookahead-release22-shift have not passed their planted faults and record; each is to run with no other whole run beside it in its planted faults.
+* The release runs lookahead-release22-func and lookahead-release22-shift have not passed their planted faults and record; each is to run with no other whole run beside it in its planted faults.
 * ``make signoff`` ran with ``SIGNOFF_FLAGS=--release`` only; no run of this layout without the release bars was made.

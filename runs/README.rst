@@ -231,7 +231,7 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 9,444
    * - `20 <20-bist-start.rst>`_
      - b21b69a
-     - release 1.4 with BIST starting at once, laid out again: make signoff with the release bars from a clean checkout; shift release run passed, functional one ended in its planted faults
+     - release 1.4 with BIST starting at once, laid out again: make signoff with the release bars from a clean checkout, and the functional release run again alone; both release runs passed
      - 48,203
      - +42.4
      - 0
