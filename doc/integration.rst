@@ -216,7 +216,7 @@ The functional workload draws 76.4 mW at SS in place of 84.3 mW (runs 15 and 16,
 Releases 1.4 and 2.2 views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.4 and 2.2 are to take the places of releases 1.3 and 2.1 in the chip, once signed off.
+Releases 1.4 and 2.2 take the places of releases 1.3 and 2.1 in the chip; both are signed off at commit b21b69a.
 Each is its release's function with the interface fixes (``eco/interface_fixes.patch``), laid out anew from synthesis in the outline, memory places, pins, pin layers and pin order of release 1.3, which their sign-off holds them to, on the bump grid of section "Power".
 ``make release14-views`` and ``make release22-views`` write their views, with the same file names, into ``v1.4/views/files`` and ``v2.2/views/files`` in the build folder, and ``make signoff`` adds their IR drop (``make release14-ir-views``, ``make release22-ir-views``) and release 2.2's power breakdown.
 
@@ -447,7 +447,7 @@ The drops of the levels of a hierarchy add, so the top (package, bumps and the c
      - 2.47
 
 Percentages are of the 0.63 V supply on both rails.
-The runs are the sign-off's IR checks of releases 1.4 and 2.2 on the layouts of run 20, from the runs that recorded their figures; the whole sign-off runs of run 20 gave the same drops where they wrote their reports.
+The runs are the sign-off's IR checks of releases 1.4 and 2.2 on the layouts of run 20, from the runs that recorded their figures; the whole sign-off runs of run 20 gave the same drops where they wrote their reports, and so did release 2.2's release runs of run 21.
 The functional workload leaves the top 0.69% on each rail with release 1.4, and 0.30% (1.9 mV) on ``VSS`` and 0.40% on ``VDD`` with release 2.2.
 The worst functional drop lies beside the clock buffer of band 1's memory (58.9, 106.7 um) on both rails in release 2.2, and in release 1.4 beside that of the current row memory (59.2, 106.7 um) on ``VDD`` and the clock feed buffer of accumulator 2 (80.9, 100.4 um) on ``VSS``; the views hold each workload's drop map (``ir/ir_func.png``, ``ir/ir_shift.png``).
 Power is that of one block at the slow corner, with the activity of the bench's workload runs (``test=workload``, and ``test=shift`` at 2.5 ns).

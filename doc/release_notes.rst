@@ -12,7 +12,7 @@ The following work is closed: the specification, interface, integration notes an
 Releases 1.4 and 2.2
 --------------------
 
-Releases 1.4 and 2.2 are to take the places of releases 1.3 and 2.1 in the chip, with the same function, periods, outline, pins and pin order.
+Releases 1.4 and 2.2 take the places of releases 1.3 and 2.1 in the chip, with the same function, periods, outline, pins and pin order.
 Their RTL, bench and case changes are the patch ``eco/interface_fixes.patch`` on top of the patches of releases 1.3 and 2.1, and each fix has a planted fault in ``eco/fixes_faults`` that the bench fails (``tb/README.rst``).
 
 * The previous-frame stream drops a stray beat (``tuser`` at 0 while it waits for the first beat of a frame) and sets the format error, as the current stream does. Before, ``ref_tready`` stayed 0 for such beats until the next frame started, which then took them as its first rows, and a stray beat after the last frame stalled its source.
@@ -27,14 +27,15 @@ Both take M7 straps every 5.4 um, and the clock balance keeps steps that move th
 Release 2.2 places its spares on the 14 um lattice, since release 2.1's 15 um lattice left a logic cell 20.08 um from a full group, and release 1.4 repairs hold to 10 ps, since the sign-off read -0.3 ps on a shift port path that the flow read at +5.2 ps.
 Both sign-offs hold the outline and pins to release 2.1's final DEF, which ``make signoff`` builds.
 
-Release 1.4 is commit b21b69a, and it is signed off; release 2.2 is not yet.
+Releases 1.4 and 2.2 are commit b21b69a, and both are signed off.
 Commit b21b69a holds their rows of ``runs/signoff.csv``; from a clean checkout of it with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` built both layouts and ran the four release runs two at a time, and the project's own scripts (``make release14-checks``, ``make release22-checks``) passed.
 lookahead-release14-shift gave SIGNOFF PASS with the release bars; lookahead-release14-func, lookahead-release22-func and lookahead-release22-shift passed every check but the planted faults and the record, and the kernel ended each for want of memory in its planted faults; a second lookahead-release14-func release run, alone, gave SIGNOFF PASS (run 20).
+From a clean checkout of b21b69a on the same layouts, lookahead-release22-func and then lookahead-release22-shift, each with no other whole run beside it, gave SIGNOFF PASS with the release bars (31 checks each, planted faults 20 of 20, record 22 of 22; run 21).
 
 Targets
 ~~~~~~~
 
-Figures are from run 20 (README, section "Targets and results", says which run gave each); memory figures rest on typical-only Liberty views derated by 10%, and memory power on Liberty plus the specification's figures, so both are estimates.
+Figures are from run 20, and release 2.2's planted faults from run 21 (README, section "Targets and results", says which run gave each); memory figures rest on typical-only Liberty views derated by 10%, and memory power on Liberty plus the specification's figures, so both are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +115,7 @@ Figures are from run 20 (README, section "Targets and results", says which run g
    * - Gate-level simulation, planted faults
      - pass
      - 24 of 24, 20 of 20 in each workload
-     - 24 of 24 in each workload; both runs ended before the planted faults
+     - 24 of 24, 20 of 20 in each workload (run 21)
    * - Final netlist equal to the synthesised netlist, and that to the patched RTL
      - equal
      - proved, with scan_en at 0; 74 of 35,643 RTL compare points on 20,000 random cycles only

@@ -169,5 +169,5 @@ The power and IR figures are those of the record runs (working build, the same l
 Not done
 --------
 
-* The release runs lookahead-release22-func and lookahead-release22-shift have not passed their planted faults and record; each is to run with no other whole run beside it in its planted faults.
+* The release runs lookahead-release22-func and lookahead-release22-shift did not pass their planted faults and record in this run; run 21 made them one at a time, and both passed.
 * ``make signoff`` ran with ``SIGNOFF_FLAGS=--release`` only; no run of this layout without the release bars was made.

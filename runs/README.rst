@@ -249,6 +249,16 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 0
      - 0
      - 9,447
+   * - `21 <21-release22-release-runs.rst>`_
+     - b21b69a
+     - release 2.2's two release runs on run 20's layout, one at a time: both passed
+     - 47,190
+     - +27.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 9,447
 
 Cells are those of synthesis (gate count before scan and layout buffering).
 Hold in runs 01 to 03 is before any hold repair, which comes with the clock tree. Overflow is that of global routing after its own iterations, and DRC counts the router's violations.
