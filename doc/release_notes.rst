@@ -30,7 +30,7 @@ Both sign-offs hold the outline and pins to release 2.1's final DEF, which ``mak
 Releases 1.4 and 2.2 are commit b21b69a, and both are signed off.
 Commit b21b69a holds their rows of ``runs/signoff.csv``; from a clean checkout of it with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release`` built both layouts and ran the four release runs two at a time, and the project's own scripts (``make release14-checks``, ``make release22-checks``) passed.
 lookahead-release14-shift gave SIGNOFF PASS with the release bars; lookahead-release14-func, lookahead-release22-func and lookahead-release22-shift passed every check but the planted faults and the record, and the kernel ended each for want of memory in its planted faults; a second lookahead-release14-func release run, alone, gave SIGNOFF PASS (run 20).
-From a clean checkout of b21b69a on the same layouts, lookahead-release22-func and then lookahead-release22-shift, each with no other whole run beside it, gave SIGNOFF PASS with the release bars (31 checks each, planted faults 20 of 20, record 22 of 22; run 21).
+From a clean checkout of b21b69a on the same layouts, lookahead-release22-func and then lookahead-release22-shift, each with no other whole run beside it, gave SIGNOFF PASS with the release bars (31 checks each, planted faults 20 of 20, record 22 of 22; run 21), and then ``make signoff`` without the release bars gave SIGNOFF PASS for all four runs, with ``make release14-checks`` and ``make release22-checks`` passing (run 21).
 
 Targets
 ~~~~~~~

@@ -170,4 +170,4 @@ Not done
 --------
 
 * The release runs lookahead-release22-func and lookahead-release22-shift did not pass their planted faults and record in this run; run 21 made them one at a time, and both passed.
-* ``make signoff`` ran with ``SIGNOFF_FLAGS=--release`` only; no run of this layout without the release bars was made.
+* ``make signoff`` ran with ``SIGNOFF_FLAGS=--release`` only in this run; run 21 ran it without the release bars on the same layouts, and it passed.

@@ -1,7 +1,7 @@
 Run 21: release 2.2's two release runs, one at a time; release 2.2 released
 ============================================================================
 
-This run makes the two release runs of release 2.2 that run 20 left unfinished, on run 20's layouts and without changing a file, one after the other so that only one whole run is in its planted faults at a time.
+This run makes the two release runs of release 2.2 that run 20 left unfinished, on run 20's layouts and without changing a file, one after the other so that only one whole run is in its planted faults at a time, and then ``make signoff`` without the release bars on both releases' layouts.
 
 Checkout and layouts
 --------------------
@@ -61,8 +61,15 @@ Every figure of the two runs equals that of run 20's record runs on the same lay
 
 ``make power-breakdown`` (release 2.2, both workloads) from the two runs' reports gave 76.64 mW functional power, the memories counted at 52.30 mW and the logic, with the memory output wires, at 24.34 mW, and 12.09 mW in shift, as from the record runs.
 
+Whole sign-off without the release bars
+---------------------------------------
+
+Run 20's ``make signoff`` ran with the release bars only, so in the same checkout and build, after the two release runs, ``make signoff`` ran with its default flags: it found both layouts and release 2.1's up to date (no stage ran again; the routed DEFs were still 559c8b95, 17904da1 and 8afba910) and ran the four whole runs, the two releases side by side with ``-j 5`` each and each release's workloads one after the other, then ``make release14-checks``, ``make release22-checks`` and the IR views.
+It ended with exit status 0 after 2 hours 52 minutes (09:16 to 12:08): SIGNOFF PASS for lookahead-release14-func, lookahead-release14-shift, lookahead-release22-func and lookahead-release22-shift (31 passed each, among them faults, 20 of 20, and record; not applicable: antenna, rebuilt, levels), and both releases' checks passed.
+Without the release bars the planted faults start no sign-off runs of their own, and the two at once fitted in memory, as in run 19.
+This time ``make release22-ir-views`` also wrote release 2.2's power breakdown (76.64 mW functional, memories 52.30 mW; 12.09 mW shift), since the functional run wrote its report.
+
 Not done
 --------
 
-* ``make signoff`` was not run again: the two runs were started by hand, one after the other, in place of the two that it ran side by side with release 1.4's.
-* No run of these layouts without the release bars was made since run 20's record runs.
+* ``make signoff SIGNOFF_FLAGS=--release`` was not run again: release 2.2's two release runs were started by hand, one after the other, in place of the two that it ran side by side with release 1.4's.

@@ -251,7 +251,7 @@ Memory timing rests on typical-only Liberty derated by 10%, so every figure that
      - 9,447
    * - `21 <21-release22-release-runs.rst>`_
      - b21b69a
-     - release 2.2's two release runs on run 20's layout, one at a time: both passed
+     - release 2.2's two release runs on run 20's layout, one at a time, and make signoff on both releases' layouts: all passed
      - 47,190
      - +27.9
      - 0
